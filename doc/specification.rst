@@ -1,0 +1,395 @@
+MACHIAS-BF specification
+========================
+
+MACHIAS-BF is the receive beamformer of a 64-channel shear-wave elastography
+probe. It captures one transmit of the probe's 64 channels, forms 32 lines of
+128 pixels by delay-and-sum, estimates each 32-pixel segment's axial motion
+against the running compound image, shifts the segment to cancel it, and adds
+it into the compound. After the last angle of a frame the compound leaves on a
+64-bit stream. The design runs on a 120 MHz core clock in IHP SG13G2.
+
+The design has two levels. The partition ``channel_group`` holds 16 channels
+and is placed four times (``u_group0`` to ``u_group3``). The top
+``machias_bf`` holds the sequencer, the compounding datapath, the register
+file, the MBIST controller and three memories. This document gives the
+behaviour bit by bit. The ports and registers are listed in the interface
+document (Interface), and the floorplan and clocking in the implementation
+document (Implementation).
+
+Terms
+-----
+
+Cycle
+   One period of ``clk_core`` (8.333 ns).
+
+Sample period
+   Three cycles, one sample of every channel (40 MSPS).
+
+Angle
+   One transmit event and the image formed from it.
+
+Frame
+   The angles from one with ``tx_first`` to one with ``tx_last``, compounded
+   into one image.
+
+Line, pixel, segment
+   An angle forms 32 lines of 128 pixels. Pixel ``p`` of line ``l`` is at
+   position ``p``. A segment is 32 consecutive pixels (``s = p / 32``).
+
+All arithmetic below is two's complement. ``sext`` sign-extends, ``>>>`` is an
+arithmetic shift right (rounding towards minus infinity), and a result
+"modulo 2^n" keeps the low n bits.
+
+Normal operation
+----------------
+
+Firmware loads the delay seeds and the angle table over AHB-Lite, sets the
+scale shift, and enables the interrupts it wants. The transmit controller then
+sends one transmit event per angle on ``tx_valid``. For each accepted event the
+design
+
+1. captures 512 sample periods of all 64 channels into the partition memories
+   (1,536 cycles),
+2. forms the 4,096 pixels of the angle at one pixel every four cycles,
+3. estimates and applies each segment's shift and adds the segment into the
+   compound, and
+4. after an angle that carried ``tx_last``, sends the compound on the frame
+   stream.
+
+A new transmit event is accepted as soon as the previous angle has made its
+last partition read, so capture of the next angle overlaps the end of the
+previous angle's compounding and the frame drain.
+
+Capture
+-------
+
+Receive streams
+~~~~~~~~~~~~~~~
+
+Each partition receives one stream (``rx0`` to ``rx3`` at the top, ``rx_*``
+at the partition) carrying its 16 channels. A sample period is two beats on
+two of its three cycles:
+
+======= =========== ==============================================
+Beat    ``rx_first`` ``rx_data[16k+15:16k]``, k = 0 to 7
+======= =========== ==============================================
+first   1           channel k of the partition
+second  0           channel 8 + k of the partition
+======= =========== ==============================================
+
+A beat is a cycle with ``rx_valid`` high. Samples are signed 16-bit values.
+Global channel ``c`` is local channel ``c mod 16`` of partition ``c / 16``.
+
+Capture window
+~~~~~~~~~~~~~~
+
+Let ``t`` be the cycle in which a transmit event is accepted at the top's
+ports. The partitions see ``cap_start`` in cycle ``t + 2`` (cycle ``c`` below,
+counted at the partition's ports, where the receive stream arrives unchanged
+from the top's ports).
+
+* Sample 0 starts with the first beat that has ``rx_first`` high in cycles
+  ``c``, ``c + 1`` or ``c + 2``. Call that cycle ``s``. If there is none,
+  ``cap_error`` is set and ``s = c``.
+* Sample period ``i`` (0 to 511) occupies cycles ``s + 3i`` to ``s + 3i + 2``.
+  Its first beat must arrive in cycle ``s + 3i``. Exactly one second beat must
+  arrive in cycle ``s + 3i + 1`` or ``s + 3i + 2``.
+* A first beat in any other cycle, a missing first or second beat, or a
+  second beat in both cycles sets ``cap_error``. A beat in a wrong place is
+  not stored. If two second beats arrive, the first of them is stored.
+* Every sample not received is stored as zero, so each channel memory holds
+  exactly 512 defined samples after capture.
+* Beats outside the window, and all beats while the core is in reset, are
+  dropped.
+* ``cap_done`` is a one-cycle pulse at the partition's output in cycle
+  ``c + 1540``, whatever the stream did. ``cap_error`` is valid in the same
+  cycle and refers to this capture only.
+
+At the top, the four streams must carry each sample period in the same cycles.
+The top compares ``rx0_first`` to ``rx3_first`` (each qualified by its
+``rx*_valid``) in every cycle of the window, and any difference sets the
+capture error status, as does ``cap_error`` from any partition.
+
+Channel memories
+~~~~~~~~~~~~~~~~
+
+Each partition has four 512x64 memories. Memory ``m`` (0 to 3) holds local
+channels ``4m`` to ``4m + 3``. Word ``i`` holds sample ``i``, and lane ``j``
+(bits ``16j + 15`` to ``16j``) holds local channel ``4m + j``. The first beat
+is written to memories 0 and 1, and the second to memories 2 and 3.
+
+Beamforming
+-----------
+
+Delay seeds
+~~~~~~~~~~~
+
+The seed memory holds 64 seeds, one per lateral offset ``o`` between a line
+and an element. Line ``l`` lies halfway between elements ``2l`` and
+``2l + 1``, so channel ``c`` uses the seed at offset
+
+``o(l, c) = 2l - c`` if ``c <= 2l``, else ``c - 2l - 1``.
+
+A seed is 64 bits:
+
+=========== ======= ============= =====================================
+Bits        Field   Format        Meaning
+=========== ======= ============= =====================================
+63 to 57    ``a``   unsigned      aperture start pixel
+56 to 40    ``d0``  unsigned      receive delay at pixel 0, 2^-8 sample
+39 to 24    ``d1``  signed        first difference, 2^-12 sample
+23 to 10    ``d2``  signed        second difference, 2^-18 sample
+9 to 0      ``d3``  signed        third difference, 2^-20 sample
+=========== ======= ============= =====================================
+
+Receive-delay recurrence
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel keeps four registers in units of 2^-20 sample, loaded from its
+seed at the start of every line:
+
+* ``D`` (32 bits) = ``d0 * 2^12``
+* ``A1`` (28 bits) = ``sext(d1) * 2^8``
+* ``A2`` (24 bits) = ``sext(d2) * 2^2``
+* ``A3`` (10 bits) = ``d3``
+
+Pixel ``p`` of the line uses the value of ``D`` after ``p`` updates. After
+every pixel the registers are updated at once, each modulo its width:
+
+* ``D  = D  + sext(A1)``
+* ``A1 = A1 + sext(A2)``
+* ``A2 = A2 + sext(A3)``
+
+Transmit delay
+~~~~~~~~~~~~~~
+
+The angle table holds, for each of 16 angles, three signed 24-bit terms in
+units of 2^-12 sample: ``T0``, ``TL`` (per line) and ``TP`` (per pixel). The
+angle is selected by ``tx_angle`` and its entry is latched when the event is
+accepted. Pixel ``p`` of line ``l`` uses
+
+``T(l, p) = (T0 + l * TL + p * TP) modulo 2^24``, read as signed.
+
+Sample address and aperture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For pixel ``p`` of line ``l`` and channel ``c``:
+
+* ``S = (D >>> 8) + sext(T(l, p))``, a 25-bit signed sum in units of 2^-12
+  sample,
+* ``addr = (S + 2048) >>> 12``, the nearest sample, rounding halves up.
+
+The channel contributes the stored sample ``addr`` if ``0 <= addr <= 511``
+and ``p >= a``. Otherwise it contributes zero.
+
+Partial and full pixel
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition adds the contributions of its 16 channels into a 20-bit signed
+partial pixel, which cannot overflow. The top adds the four partials into a
+22-bit signed pixel ``P`` and scales it by the shift ``k`` in
+``CONTROL.scale_shift``:
+
+* ``k = 0``: ``y = sat16(P)``
+* ``k > 0``: ``y = sat16((P + 2^(k-1)) >>> k)``
+
+where ``sat16`` clamps to -32768 and 32767.
+
+Motion compensation
+-------------------
+
+Shift estimate
+~~~~~~~~~~~~~~
+
+Let ``x[i]`` (``i`` = 0 to 31) be segment ``s``'s new pixels of line ``l``
+and ``r[i]`` the compound's value at position ``32s + i`` when the segment is
+estimated. The three lag sums are
+
+``C(τ) = Σ x[i] * r[i + τ]`` over ``i`` = 2 to 30, for ``τ`` = -1, 0, +1,
+
+so reference positions 1 to 31 of the segment are used and position 0 never
+is. With ``n = C(-1) - C(+1)`` and ``den = C(-1) - 2 C(0) + C(+1)``:
+
+* if ``den >= 0`` (no peak), the shift is ``δ = 0``,
+* otherwise, with ``d = -den``,
+  ``m = min(16, floor((16 |n| + d) / (2 d)))`` and ``δ = -m`` if ``n > 0``,
+  ``δ = m`` if ``n < 0``, and 0 if ``n = 0``.
+
+``δ`` is the segment's shift in sixteenths of a pixel (-16 to 16). The first
+angle of a frame uses ``δ = 0`` for every segment and reads no reference.
+
+Shift and accumulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Write ``δ = 16 n + f`` with ``n = floor(δ / 16)`` and ``f`` = 0 to 15. Pixel
+``i`` of the segment, with value ``v`` and position ``q = 32s + i``,
+contributes
+
+* ``(v * (16 - f) + 8) >>> 4`` to position ``q + n``, and
+* ``(v * f + 8) >>> 4`` to position ``q + n + 1``.
+
+Contributions to positions outside 0 to 127 are dropped. Each position adds
+the sum of the contributions it receives from the segment (at most two) to
+its compound value, saturating to 16 bits:
+
+``compound(l, q) = sat16(compound(l, q) + contributions(q))``
+
+A first angle writes ``sat16(contributions(q))`` without reading, which for
+``δ = 0`` is the new pixel itself. Segments are applied in order, so where
+adjacent segments overlap (positions ``32s - 1`` and ``32s``) each update
+saturates in turn.
+
+Compound memory
+~~~~~~~~~~~~~~~
+
+The compound holds 32 lines of 128 signed 16-bit pixels in two 512x64 banks.
+Line ``l`` lies in bank ``l mod 2`` at words ``(l / 2) * 32`` to
+``(l / 2) * 32 + 31``. Word ``w`` of a line holds positions ``4w`` to
+``4w + 3``, position ``4w + j`` in bits ``16j + 15`` to ``16j``.
+
+Each bank has one port. Per segment it serves at most 8 reference reads and
+10 reads and 10 writes, against the segment's 128 cycles. A segment's write
+burst ends about 40 cycles after its last pixel, before the next segment's
+burst starts, so no read meets a pending write to the same word and the
+datapath has no forwarding path. An assertion in the compound accumulator
+checks this.
+
+Frames
+------
+
+First angle
+~~~~~~~~~~~
+
+A frame is open from its first accepted angle until an event with ``tx_last``
+is accepted, which closes it. An accepted angle is first when it carries
+``tx_first`` or when no frame is open (after reset, after MBIST, or after a
+``tx_last`` event). A ``tx_first`` event accepted while a frame is open
+discards that frame and sets ``STATUS.frame_discarded``. A frame that was
+closed by ``tx_last`` is never discarded, whether or not its drain has
+finished.
+
+Drain
+~~~~~
+
+After the last compound write of an angle that carried ``tx_last``, the
+compound leaves on the frame stream as 1,024 beats, line 0 first, word 0 first
+within a line. Beat ``32l + w`` carries word ``w`` of line ``l``.
+``frame_last`` is high on beat 1,023. A beat transfers in a cycle where
+``frame_valid`` and ``frame_ready`` are both high. Once ``frame_valid`` is
+high, it and ``frame_data`` and ``frame_last`` hold until the transfer.
+
+The next frame's first angle may capture and form while the frame drains. Its
+pixels for line ``l`` are not formed until the drain has read line ``l``, so
+with ``frame_ready`` held low the angle waits at that line and then resumes,
+and no word of the draining frame is overwritten. The wait counts towards the
+angle's cycles.
+
+Sequencing
+----------
+
+Transmit events
+~~~~~~~~~~~~~~~
+
+``tx_valid`` is a one-cycle event strobe, sampled with ``tx_angle``,
+``tx_first`` and ``tx_last``. One arbiter decides in each cycle whether a
+transmit event or an MBIST start is accepted. A transmit event is accepted
+when the previous angle is no longer busy, MBIST is idle, and the partitions
+have left reset. An angle is busy from its acceptance until its last partition
+read. The partitions count as in reset for the reset pipeline depth plus two
+cycles after the sequencer leaves reset. An event that is not accepted is
+ignored and sets ``STATUS.overrun``.
+
+Timing of an angle
+~~~~~~~~~~~~~~~~~~
+
+Capture ends 1,541 cycles after the event is accepted (``cap_done`` back at
+the top). Forming starts in the next cycle and issues one pixel every four
+cycles, 128 pixels per line, lines 0 to 31, unless a line waits for the drain.
+The seeds for line 0 are broadcast during capture and those for line
+``l + 1`` during line ``l``. The angle's cycle count runs from the cycle after
+capture ends to its last compound write and is kept in ``ANGLE_CYCLES``. It
+is at most 16,600 at full rate.
+
+Latencies fixed by the architecture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* From the top's broadcast launch of a pixel to its four partial sums
+  captured at the top: 13 cycles, equal for all four partitions (one top
+  launch stage, 11 cycles in the partition from port to port, one top capture
+  stage).
+* From a segment's last pixel at the motion estimator to its applied shift:
+  at most 18 cycles. The line buffer holds 48 pixels.
+
+Both are checked by assertions in the RTL.
+
+MBIST
+-----
+
+Firmware starts MBIST by writing ``MBIST_CONTROL.start``. The start is
+accepted only when no angle is busy, the compound pipeline is empty, and no
+frame is draining or waiting to drain. A start that is refused sets
+``STATUS.mbist_refused`` and does nothing else. A transmit event and a start
+in the same cycle: the event wins and the start is refused.
+
+The controller runs March C- with solid backgrounds and every mask bit set,
+on all eighteen 512x64 memories in parallel and on the 64x64 seed memory
+alongside:
+
+``⇕(w0) ⇑(r0, w1) ⇑(r1, w0) ⇓(r0, w1) ⇓(r1, w0) ⇕(r0)``
+
+It holds every memory enable low for two cycles, as seen at each memory, on
+both sides of every change of the memories' BIST enable, and reports done
+after the partitions' pipelines have emptied. It records for each memory
+whether it failed and the address of its first failing read. The run takes at
+most 12,000 cycles, kept in ``MBIST_CYCLES``. Memory contents are undefined
+afterwards, and no frame is open.
+
+Memory index for results: partition ``g`` memory ``m`` is ``4g + m`` (0 to
+15), compound banks 0 and 1 are 16 and 17, and the seed memory is 18.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are asynchronous and active low, each
+released synchronously in its own domain. The partitions receive the core
+reset as a synchronous input through the same number of stages.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* Every core register returns to its reset value. Capture, forming, drain,
+  MBIST and any open frame are abandoned, ``frame_valid`` is low and receive
+  beats and transmit events are dropped.
+* The contents of all 19 memories are undefined afterwards. Firmware must
+  reload every seed before the next transmit event.
+* The AHB slave sees a synchronized core-reset flag. While it is set, every
+  new access ends with an ERROR response and is not passed on, and an access
+  already waiting for its acknowledge drops its request and ends with ERROR.
+  Whether such an aborted write took effect is not defined. No new request is
+  raised until the flag has cleared and the acknowledge has been seen low.
+* Minimum length: 8 cycles of ``clk_core`` and 3 cycles of ``clk_fabric``.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+* The AHB slave returns to idle with ``ahb_hreadyout`` high, and ``irq``
+  falls until the core's status is seen again.
+* An access whose request had reached the core completes in the core exactly
+  as issued, because the slave holds address, direction and write data in
+  flops without reset, changed only when a new request may be raised.
+* Minimum length: 4 cycles of ``clk_fabric``, long enough for the core to see
+  the request fall and drop its acknowledge.
+
+Modes
+-----
+
+=========== ============================ ====================================
+Mode        Clocks                       Held
+=========== ============================ ====================================
+func        core 8.333 ns, fabric 20 ns  ``test_mode`` 0, ``scan_en`` 0, BIST 0
+shift       both 40 ns                   ``test_mode`` 1, ``scan_en`` 1
+mbist       core 8.333 ns, fabric 20 ns  ``test_mode`` 0, ``scan_en`` 0, BIST 1
+=========== ============================ ====================================
+
+In test mode the reset synchronizers are bypassed, so the reset pins control
+every flop directly, and the clock gates are open while ``scan_en`` is high.
