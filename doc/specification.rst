@@ -99,16 +99,18 @@ from the top's ports).
   not stored. If two second beats arrive, the first of them is stored.
 * Every sample not received is stored as zero, so each channel memory holds
   exactly 512 defined samples after capture.
-* Beats outside the window, and all beats while the core is in reset, are
-  dropped.
+* A beat in cycles ``c`` to ``s - 1`` is misplaced. It sets ``cap_error``
+  and is not stored.
+* The window runs from cycle ``c`` to cycle ``s + 1535``. Beats after it,
+  and all beats while the core is in reset, are dropped without an error.
 * ``cap_done`` is a one-cycle pulse at the partition's output in cycle
   ``c + 1540``, whatever the stream did. ``cap_error`` is valid in the same
   cycle and refers to this capture only.
 
 At the top, the four streams must carry each sample period in the same cycles.
-The top compares ``rx0_first`` to ``rx3_first`` (each qualified by its
-``rx*_valid``) in every cycle of the window, and any difference sets the
-capture error status, as does ``cap_error`` from any partition.
+The top compares ``rx0_first`` to ``rx3_first``, each qualified by its
+``rx*_valid``, in every cycle from ``c`` to ``c + 1539``. Any difference sets
+the capture error status, as does ``cap_error`` from any partition.
 
 Channel memories
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan of MACHIAS-BF was reviewed before design work against the statement
+of work by readers who had no part in it. Each finding below is a fault that
+was shown with a concrete failing case. The table gives the case, its
+severity, the fix that the specification now carries, and the test or run
+that covers it. Test names are runs of the top-level testbench (``+test=``);
+run names refer to the records in ``runs/``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The four identical partitions all kept seed beats 0 to 31, so three
+       of them formed pixels with another partition's delays.
+     - serious
+     - Strap input ``group_index``, compared with ``beam_seed_index[6:5]``.
+     - ``workload``: every channel has its own seed, frames compared with
+       the model.
+   * - R2
+     - The first angle of a frame correlated against the previous frame's
+       compound (or X after reset), took a shift and erased pixels of its
+       own segment 0.
+     - serious
+     - An angle is first on ``tx_first`` or when no frame is open. Its shift
+       is zero, it reads no reference and writes its own eight words.
+     - ``frames``: two frames with an axial offset, a frame after MBIST and
+       after a core reset.
+   * - R3
+     - A transmit event while an angle waited for the drain rewrote the
+       partition memories without an overrun.
+     - serious
+     - An angle is busy until its last partition read. Events meanwhile set
+       ``STATUS.overrun``.
+     - ``errors``: an event during a drain stall.
+   * - R4
+     - With the DMA stalling, the first angle of the next frame waited for
+       the whole drain and missed 16,600 cycles.
+     - serious
+     - The first angle forms during the drain and waits only at lines that
+       the drain has not yet read.
+     - ``drain``: reduced ``frame_ready`` duty with ``angle_cycles``
+       measured, and a long stall with no word lost.
+   * - R5
+     - A stopped or skewed receive stream hung capture, or shifted channels
+       against each other.
+     - serious
+     - Capture lasts a fixed 1,540 cycles. Missing samples read as zero, and
+       misplaced beats or disagreeing streams set the capture error.
+     - ``errors``: a stream that stops, one that starts mid-pair, a
+       one-cycle skew.
+   * - R6
+     - An AHB access in flight when the core reset asserted held
+       ``ahb_hreadyout`` low for the whole reset.
+     - serious
+     - The slave watches a synchronized core-reset flag and ends such an
+       access with ERROR.
+     - ``reset_min``: core reset in every cycle of an access.
+   * - R7
+     - The three lag sums had 30, 31 and 31 terms, which biased every shift.
+     - minor
+     - All three lags over segment positions 2 to 30.
+     - Model unit test of a zero-motion segment, and ``workload``.
+   * - R8
+     - A forwarding path across segments could never fire.
+     - minor
+     - No forwarding path. The order is stated, and an assertion checks that
+       no bank read meets a pending write.
+     - RTL assertion in the compound accumulator, active in every run.
+   * - R9
+     - A 64-bit seed written as two halves could be read torn.
+     - minor
+     - The low half is staged and the seed is written whole with the high
+       half.
+     - ``seeds``: seed writes during an angle, each line matching the old or
+       the new seed set.
+   * - R10
+     - A capture write could follow the last March read at a memory within
+       its guard cycle.
+     - minor
+     - Enables held low for two cycles at each memory around every change of
+       the BIST enable, done after the pipelines empty.
+     - ``mbist`` and ``errors``: a transmit event in the first cycle after
+       MBIST done.
+   * - R11
+     - A transmit event just after reset release reached partitions still in
+       reset.
+     - minor
+     - Events are refused for the reset pipeline depth plus two cycles.
+     - ``reset_core``: an event in each cycle after release.
+   * - R12
+     - An MBIST start and a transmit event could both be accepted in one
+       cycle.
+     - minor
+     - One arbiter, transmit event first, a refused start sets a status bit.
+     - ``errors``: both in one cycle, and a start while busy.
+   * - R13
+     - The SRAM input hold (0.7 to 1.05 ns at the slow corner) was not
+       budgeted.
+     - minor
+     - The clock tree reaches each memory clock pin about 1 ns before the
+       flops around it.
+     - Routed hold reports at both corners and the memory-path report.
+   * - R14
+     - 20 um2 per cell was needed, the plan's figure was too small.
+     - minor
+     - Outline derived from the first synthesis's real area.
+     - Synthesis records in ``runs/``.
+   * - R15
+     - The broadcast-to-sum latency was 13 cycles, not 14.
+     - minor
+     - 13 cycles exactly, equal in all four partitions.
+     - RTL assertions at the partition (11 cycles port to port) and at the
+       top (four ``sum_valid`` equal).
+   * - R16
+     - Partition pins lay over a memory whose obstruction covers Metal1 to
+       Metal4.
+     - minor
+     - Every pin on the east column's edges.
+     - Floorplan check, routed DRC of the partition.
+   * - R17
+     - No top grid layer crossed the top memories' Metal4 supply pins.
+     - minor
+     - Horizontal Metal5 straps over the top memories.
+     - Top grid and IR checks.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A frame's openness during its drain was undefined, so an event
+       without ``tx_first`` during the drain could read, add to and overwrite
+       the draining compound, and ``tx_first`` then reported a discard that
+       lost nothing.
+     - serious
+     - A frame closes when its ``tx_last`` event is accepted. The next
+       accepted event is always a first angle, and ``tx_first`` during a
+       drain does not set ``frame_discarded``.
+     - ``frames``: events with and without ``tx_first`` during a drain.
+   * - S2
+     - MBIST could start while a finished frame drained, or before the last
+       compound write, and overwrite the frame.
+     - serious
+     - A start is accepted only with no angle busy, the compound pipeline
+       empty, and no frame draining or waiting to drain.
+     - ``errors``: a start during a drain is refused and the frame arrives
+       intact.
+   * - S3
+     - An asynchronous core reset clears the seed memory's address flops
+       inside its hold window, so stored seeds can change while firmware
+       expects them to survive.
+     - serious
+     - A core reset leaves every memory's contents undefined, and firmware
+       must reload every seed before the next transmit event.
+     - ``reset_core`` and ``frames`` reload the seeds after each core reset.
+       The memory models do not corrupt contents at reset, so the case
+       itself is covered by the specification only.
+   * - S4
+     - A fabric reset during a register write cleared the slave's address and
+       data flops while the core still sampled them, writing a wrong
+       register.
+     - serious
+     - Address, direction and write data are held in flops without reset,
+       changed only when a new request may be raised. The minimum fabric
+       reset lets the core finish.
+     - ``reset_min``: fabric reset in each cycle of a write, then read-back.
