@@ -44,13 +44,13 @@ ahb_hrdata          out    32    read data
 irq                 out    1     interrupt, level, active high
 test_mode           in     1     test mode
 scan_en             in     1     scan shift enable
-scan_in             in     27    scan chain inputs
-scan_out            out    27    scan chain outputs
+scan_in             in     32    scan chain inputs
+scan_out            out    32    scan chain outputs
 =================== ====== ===== =========================================
 
-Scan chains: chains 0 to 19 run through the partitions, five each
-(``u_group g`` has chains ``5g`` to ``5g + 4``), chains 20 to 25 through the
-top's core flops and chain 26 through the top's fabric flops. The RTL ties
+Scan chains: chains 0 to 23 run through the partitions, six each
+(``u_group g`` has chains ``6g`` to ``6g + 5``), chains 24 to 30 through the
+top's core flops and chain 31 through the top's fabric flops. The RTL ties
 ``scan_out`` low until the chains are stitched.
 
 Partition ports
@@ -88,8 +88,8 @@ bist_compare         in     1     compare this read
 bist_fail            out    4     mismatch of memory m, command + 4
 test_mode            in     1     test mode
 scan_en              in     1     scan shift enable
-scan_in              in     5     scan chain inputs
-scan_out             out    5     scan chain outputs
+scan_in              in     6     scan chain inputs
+scan_out             out    6     scan chain outputs
 ==================== ====== ===== ==========================================
 
 Partition timing
@@ -97,12 +97,15 @@ Partition timing
 
 * ``beam_pixel`` in cycle ``t`` gives ``sum_valid`` with that pixel's partial
   sum in cycle ``t + 11``.
-* ``beam_line_start`` loads every channel's seed from the next-line buffer
-  before pixel 0's delay is used. Seed beats for the next line are sent only
+* ``beam_line_start`` acts only together with ``beam_pixel``. It loads every
+  channel's seed from the next-line buffer before pixel 0's delay is used.
+  The pixel count that the aperture is compared with wraps after 127. Seed beats for the next line are sent only
   after the current line's ``beam_line_start``.
 * Seed beat ``k`` carries half ``k[0]`` (0 for bits 31:0, 1 for bits 63:32)
   of the seed for local channel ``k[4:1]`` of partition ``k[6:5]``. A
   partition keeps the beats whose ``k[6:5]`` equals ``group_index``.
+* ``cap_error`` holds its value until the next ``cap_done``. A ``cap_start``
+  during a capture restarts it.
 * A BIST command in cycle ``t`` (``bist_read`` or ``bist_write``, with
   address and background) reaches all four memories. For a read with
   ``bist_compare`` high, ``bist_fail[m]`` in cycle ``t + 4`` is high if
@@ -146,6 +149,13 @@ Address      Name           Type Fields
 ============ ============== ==== ===============================================
 
 ``irq`` is high while any STATUS bit and its IRQ_ENABLE bit are both set.
+It follows STATUS by a few cycles of each clock. A STATUS bit whose event
+occurs in the same cycle as a write of 1 to it stays set. Write-only
+registers read as zero.
+
+MBIST_RESULT, MBIST_CYCLES and every MBIST_FAIL_m are cleared when a run
+starts. During a run MBIST_CYCLES counts up and failures are recorded as they
+are found. The first failing address is that of the earliest failing read.
 Reset values are zero for every register except ID. The angle table holds its
 values through a core reset only if firmware writes them again; they reset to
 zero.

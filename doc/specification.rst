@@ -99,8 +99,9 @@ from the top's ports).
   not stored. If two second beats arrive, the first of them is stored.
 * Every sample not received is stored as zero, so each channel memory holds
   exactly 512 defined samples after capture.
-* A beat in cycles ``c`` to ``s - 1`` is misplaced. It sets ``cap_error``
-  and is not stored.
+* A beat in cycles ``c`` to ``s - 1`` belongs to the sample period before
+  sample 0. It is dropped and sets no error, because a continuous stream
+  can carry such a beat.
 * The window runs from cycle ``c`` to cycle ``s + 1535``. Beats after it,
   and all beats while the core is in reset, are dropped without an error.
 * ``cap_done`` is a one-cycle pulse at the partition's output in cycle
@@ -180,6 +181,7 @@ For pixel ``p`` of line ``l`` and channel ``c``:
 * ``S = (D >>> 8) + sext(T(l, p))``, a 25-bit signed sum in units of 2^-12
   sample,
 * ``addr = (S + 2048) >>> 12``, the nearest sample, rounding halves up.
+  ``S + 2048`` is computed without overflow.
 
 The channel contributes the stored sample ``addr`` if ``0 <= addr <= 511``
 and ``p >= a``. Otherwise it contributes zero.
@@ -343,7 +345,10 @@ It holds every memory enable low for two cycles, as seen at each memory, on
 both sides of every change of the memories' BIST enable, and reports done
 after the partitions' pipelines have emptied. It records for each memory
 whether it failed and the address of its first failing read. The run takes at
-most 12,000 cycles, kept in ``MBIST_CYCLES``. Memory contents are undefined
+most 12,000 cycles, kept in ``MBIST_CYCLES``. It takes 5,147: 16 cycles
+with the BIST enable low, 2 guard cycles, 5,120 March C- operations, 2 guard
+cycles and 6 drain cycles. The seed memory is tested on addresses 0 to 63 of
+each march element, in the same cycles as the 512-word memories. Memory contents are undefined
 afterwards, and no frame is open.
 
 Memory index for results: partition ``g`` memory ``m`` is ``4g + m`` (0 to
@@ -367,8 +372,12 @@ Core reset alone
 * The AHB slave sees a synchronized core-reset flag. While it is set, every
   new access ends with an ERROR response and is not passed on, and an access
   already waiting for its acknowledge drops its request and ends with ERROR.
-  Whether such an aborted write took effect is not defined. No new request is
+  Whether such an aborted write took effect is not defined. A read that
+  ends with OKAY returns the value read by the core. No new request is
   raised until the flag has cleared and the acknowledge has been seen low.
+* The flag is seen within 3 cycles of ``clk_fabric`` after ``rst_core_n``
+  falls and clears within 5 after it rises, so an access started in that
+  time can still end with ERROR.
 * Minimum length: 8 cycles of ``clk_core`` and 3 cycles of ``clk_fabric``.
 
 Fabric reset alone
@@ -379,6 +388,12 @@ Fabric reset alone
 * An access whose request had reached the core completes in the core exactly
   as issued, because the slave holds address, direction and write data in
   flops without reset, changed only when a new request may be raised.
+* If the interrupted access was a SEED_HI write still waiting for the seed
+  memory, the seed is written as issued, and the next access waits until
+  that write is done.
+* The slave leaves reset on the second rising edge of ``clk_fabric`` after
+  ``rst_fabric_n`` rises. The bus master must keep ``ahb_htrans`` IDLE until
+  then, because a transfer before that edge is not seen.
 * Minimum length: 4 cycles of ``clk_fabric``, long enough for the core to see
   the request fall and drop its acknowledge.
 

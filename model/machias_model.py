@@ -112,11 +112,6 @@ def capture_group(beats):
         error = True
         start = 0
 
-    # flag second beats ahead of sample 0
-    for cycle in range(start):
-        if beats[cycle][0]:
-            error = True
-
     channels = [[0] * SAMPLES for _ in range(GROUP_CHANNELS)]
     for sample in range(SAMPLES):
         base = start + 3 * sample

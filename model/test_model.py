@@ -411,8 +411,10 @@ def test_capture_mid_pair():
     samples = random_samples()
     decoded, errors, mismatch = m.capture(
         clean_streams(samples, {"kind": "mid_pair", "group": 1}))
+    # the lone second beat ahead of sample 0 is dropped without an error,
+    # and only the comparison of the four streams flags the stream
     assert decoded == samples
-    assert errors == [False, True, False, False] and mismatch
+    assert errors == [False, False, False, False] and mismatch
 
 
 def test_capture_skew():
