@@ -44,13 +44,13 @@ ahb_hrdata          out    32    read data
 irq                 out    1     interrupt, level, active high
 test_mode           in     1     test mode
 scan_en             in     1     scan shift enable
-scan_in             in     32    scan chain inputs
-scan_out            out    32    scan chain outputs
+scan_in             in     34    scan chain inputs
+scan_out            out    34    scan chain outputs
 =================== ====== ===== =========================================
 
 Scan chains: chains 0 to 23 run through the partitions, six each
-(``u_group g`` has chains ``6g`` to ``6g + 5``), chains 24 to 30 through the
-top's core flops and chain 31 through the top's fabric flops. The RTL ties
+(``u_group g`` has chains ``6g`` to ``6g + 5``), chains 24 to 32 through the
+top's core flops and chain 33 through the top's fabric flops. The RTL ties
 ``scan_out`` low until the chains are stitched.
 
 Partition ports
@@ -147,6 +147,9 @@ Address      Name           Type Fields
 0x200 + 8o   SEED_LO_o      WO   bits 31:0 of seed o, staged (o = 0 to 63)
 0x204 + 8o   SEED_HI_o      WO   bits 63:32 of seed o; writes the whole seed
 ============ ============== ==== ===============================================
+
+``STATE.drain_pending`` is set when an event with ``tx_last`` is accepted and
+cleared when that frame's last beat has been transferred.
 
 ``irq`` is high while any STATUS bit and its IRQ_ENABLE bit are both set.
 It follows STATUS by a few cycles of each clock. A STATUS bit whose event

@@ -83,8 +83,9 @@ Global channel ``c`` is local channel ``c mod 16`` of partition ``c / 16``.
 Capture window
 ~~~~~~~~~~~~~~
 
-Let ``t`` be the cycle in which a transmit event is accepted at the top's
-ports. The partitions see ``cap_start`` in cycle ``t + 2`` (cycle ``c`` below,
+Let ``t`` be the cycle in which ``tx_valid`` is high at the top's ports. The
+event is registered there and accepted or refused in cycle ``t + 1``. The
+partitions see ``cap_start`` in cycle ``t + 2`` (cycle ``c`` below,
 counted at the partition's ports, where the receive stream arrives unchanged
 from the top's ports).
 
@@ -110,7 +111,8 @@ from the top's ports).
 
 At the top, the four streams must carry each sample period in the same cycles.
 The top compares ``rx0_first`` to ``rx3_first``, each qualified by its
-``rx*_valid``, in every cycle from ``c`` to ``c + 1539``. Any difference sets
+``rx*_valid``, in every cycle from ``c`` to ``c + 1537``, the last cycle
+that a sample period can occupy. Any difference sets
 the capture error status, as does ``cap_error`` from any partition.
 
 Channel memories
@@ -298,21 +300,27 @@ Transmit events
 ``tx_first`` and ``tx_last``. One arbiter decides in each cycle whether a
 transmit event or an MBIST start is accepted. A transmit event is accepted
 when the previous angle is no longer busy, MBIST is idle, and the partitions
-have left reset. An angle is busy from its acceptance until its last partition
-read. The partitions count as in reset for the reset pipeline depth plus two
-cycles after the sequencer leaves reset. An event that is not accepted is
-ignored and sets ``STATUS.overrun``.
+have left reset. An angle is busy from its acceptance until the cycle in which
+its last pixel's partial sums reach the top, which follows its last partition
+read. The partitions count as in reset for four cycles after the sequencer
+leaves reset (one launch stage and the partition's input register, plus two),
+so an event is accepted only if ``tx_valid`` is high at the ports at least
+three cycles after the first cycle in which the synchronized core reset is
+released. An event that is not accepted is ignored and sets
+``STATUS.overrun``.
 
 Timing of an angle
 ~~~~~~~~~~~~~~~~~~
 
-Capture ends 1,541 cycles after the event is accepted (``cap_done`` back at
-the top). Forming starts in the next cycle and issues one pixel every four
-cycles, 128 pixels per line, lines 0 to 31, unless a line waits for the drain.
-The seeds for line 0 are broadcast during capture and those for line
-``l + 1`` during line ``l``. The angle's cycle count runs from the cycle after
-capture ends to its last compound write and is kept in ``ANGLE_CYCLES``. It
-is at most 16,600 at full rate.
+The partitions give ``cap_done`` in cycle ``t + 1542``, and capture ends in
+cycle ``t + 1543``, when the top has registered it. Forming starts in cycle
+``t + 1544``. Pixel ``n = 128 l + p`` reaches the partitions in cycle
+``t + 1545 + 4n`` and its partial sums reach the top in cycle
+``t + 1556 + 4n``, unless a line waits for the drain. The seeds for line 0 are
+broadcast during capture, the first beat reaching the partitions in cycle
+``t + 6``, and those for line ``l + 1`` during line ``l``. The angle's cycle
+count runs from cycle ``t + 1544`` to its last compound write, both included,
+and is kept in ``ANGLE_CYCLES``. It is at most 16,600 at full rate.
 
 Latencies fixed by the architecture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

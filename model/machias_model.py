@@ -152,8 +152,9 @@ def capture(streams):
         samples.extend(channels)
         group_errors.append(error)
 
+    # compare the streams up to the last cycle a sample period can occupy
     mismatch = False
-    for cycle in streams:
+    for cycle in streams[:CAPTURE_CYCLES - 2]:
         marks = {bool(valid and first) for valid, first, _ in cycle}
         if len(marks) > 1:
             mismatch = True

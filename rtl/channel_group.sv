@@ -29,8 +29,8 @@ module channel_group #(
   output logic [3:0]   bist_fail,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [4:0]   scan_in,
-  output logic [4:0]   scan_out
+  input  logic [5:0]   scan_in,
+  output logic [5:0]   scan_out
 );
 
   localparam int CHANNELS_PER_GENERATOR = 16 / DELAY_GENERATORS;
