@@ -254,10 +254,12 @@ Line ``l`` lies in bank ``l mod 2`` at words ``(l / 2) * 32`` to
 ``4w + 3``, position ``4w + j`` in bits ``16j + 15`` to ``16j``.
 
 Each bank has one port. Per segment it serves at most 8 reference reads and
-10 reads and 10 writes, against the segment's 128 cycles. A segment's write
-burst ends about 40 cycles after its last pixel, before the next segment's
-burst starts, so no read meets a pending write to the same word and the
-datapath has no forwarding path. An assertion in the compound accumulator
+9 reads and 9 writes, against the segment's 128 cycles. A segment's write
+burst ends about 50 cycles after its last pixel, before the next segment's
+burst starts. Reference word 0 of a segment is read while pixels 28 to 31 of
+the previous segment arrive, before that segment's write-back starts, so no
+read meets a pending write to the same word and the datapath has no
+forwarding path. An assertion in the compound accumulator
 checks this.
 
 Frames
