@@ -24,7 +24,7 @@ module channel_sum (
     for (int m = 0; m < 4; m++) begin
       sample[m] = '0;
       for (int k = 0; k < 4; k++) begin
-        sample[m] = sample[m] | ({16{lane_select[k] & lane_valid[m]}} & read_word[m][16 * k +: 16]);
+        sample[m] = sample[m] | ({16{lane_select[k] & lane_valid[m]}} & 16'(read_word[m] >> (16 * k)));
       end
     end
   end

@@ -101,8 +101,8 @@ module delay_generator #(
       aperture <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        third[c]    <= seed[c][9:0];
-        aperture[c] <= seed[c][63:57];
+        third[c]    <= 10'(seed[c]);
+        aperture[c] <= 7'(seed[c] >> 57);
       end
     end
   end

@@ -66,7 +66,7 @@ module read_scheduler (
       selected_delay    = '0;
       selected_aperture = '0;
       for (int k = 0; k < 4; k++) begin
-        selected_delay    = selected_delay | ({24{slot[k]}} & delay[4 * m + k][31:8]);
+        selected_delay    = selected_delay | ({24{slot[k]}} & 24'(delay[4 * m + k] >> 8));
         selected_aperture = selected_aperture | ({7{slot[k]}} & aperture[4 * m + k]);
       end
     end
