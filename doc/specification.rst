@@ -401,9 +401,11 @@ Fabric reset alone
 * If the interrupted access was a SEED_HI write still waiting for the seed
   memory, the seed is written as issued, and the next access waits until
   that write is done.
-* The slave leaves reset on the second rising edge of ``clk_fabric`` after
-  ``rst_fabric_n`` rises. The bus master must keep ``ahb_htrans`` IDLE until
-  then, because a transfer before that edge is not seen.
+* ``ahb_hreadyout`` is high while ``rst_fabric_n`` is low. The slave leaves
+  reset on the second rising edge of ``clk_fabric`` after ``rst_fabric_n``
+  rises, and ``ahb_hreadyout`` is low from the release of the pin until
+  then, so a transfer started in the first cycle after the reset waits and is
+  then performed.
 * Minimum length: 4 cycles of ``clk_fabric``, long enough for the core to see
   the request fall and drop its acknowledge.
 

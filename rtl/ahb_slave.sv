@@ -3,6 +3,7 @@
 module ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,
   input  logic        core_rst_n,
   input  logic        test_mode,
   input  logic        ahb_hsel,
@@ -26,6 +27,8 @@ module ahb_slave (
   input  logic        host_acknowledge,
   input  logic [31:0] host_read_data
 );
+
+  logic ready;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -127,15 +130,21 @@ module ahb_slave (
     endcase
   end
 
+  // Stall the bus between the reset pin's release and the slave's own
+  // synchronized release, so that no transfer is taken while the slave is
+  // still in reset. While the pin is low the slave shows ready, as AHB-Lite
+  // asks of a slave in reset.
+  assign ahb_hreadyout = ready & (rst_n | ~rst_pin_n);
+
   // Register the state and the bus responses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= STATE_IDLE;
-      ahb_hreadyout <= 1'b1;
+      ready         <= 1'b1;
       ahb_hresp     <= 1'b0;
     end else begin
       state         <= state_next;
-      ahb_hreadyout <= state_next == STATE_IDLE || state_next == STATE_ERROR_SECOND;
+      ready         <= state_next == STATE_IDLE || state_next == STATE_ERROR_SECOND;
       ahb_hresp     <= state_next == STATE_ERROR_FIRST || state_next == STATE_ERROR_SECOND;
     end
   end

@@ -415,6 +415,7 @@ module machias_bf (
   ahb_slave u_ahb (
     .clk              (clk_fabric),
     .rst_n            (fabric_rst_n),
+    .rst_pin_n        (rst_fabric_n),
     .core_rst_n       (rst_core_n),
     .test_mode        (test_mode),
     .ahb_hsel         (ahb_hsel),
