@@ -148,8 +148,10 @@ Address      Name           Type Fields
 0x204 + 8o   SEED_HI_o      WO   bits 63:32 of seed o; writes the whole seed
 ============ ============== ==== ===============================================
 
-``STATE.drain_pending`` is set when an event with ``tx_last`` is accepted and
-cleared when that frame's last beat has been transferred.
+``STATE.frame_open`` is high from the acceptance of a frame's first angle
+until its ``tx_last`` event is accepted. ``STATE.drain_pending`` is high from
+then until the beat with ``frame_last`` is transferred, which sets
+``STATUS.frame_sent``.
 
 ``irq`` is high while any STATUS bit and its IRQ_ENABLE bit are both set.
 It follows STATUS by a few cycles of each clock. A STATUS bit whose event

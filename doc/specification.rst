@@ -308,8 +308,9 @@ read. The partitions count as in reset for four cycles after the sequencer
 leaves reset (one launch stage and the partition's input register, plus two),
 so an event is accepted only if ``tx_valid`` is high at the ports at least
 three cycles after the first cycle in which the synchronized core reset is
-released. An event that is not accepted is ignored and sets
-``STATUS.overrun``.
+released. An event in the cycles in which the core reset synchronizer still
+holds the sequencer in reset is dropped and sets nothing. Any other event
+that is not accepted is ignored and sets ``STATUS.overrun``.
 
 Timing of an angle
 ~~~~~~~~~~~~~~~~~~
@@ -358,7 +359,9 @@ whether it failed and the address of its first failing read. The run takes at
 most 12,000 cycles, kept in ``MBIST_CYCLES``. It takes 5,147: 16 cycles
 with the BIST enable low, 2 guard cycles, 5,120 March C- operations, 2 guard
 cycles and 6 drain cycles. The seed memory is tested on addresses 0 to 63 of
-each march element, in the same cycles as the 512-word memories. Memory contents are undefined
+each march element, in the same cycles as the 512-word memories. A core
+reset during MBIST drops the memories' BIST enable at once, without guard
+cycles, since the memory contents are undefined after a core reset anyway. Memory contents are undefined
 afterwards, and no frame is open.
 
 Memory index for results: partition ``g`` memory ``m`` is ``4g + m`` (0 to

@@ -1,0 +1,16 @@
+include = "signoff/channel_group.limits.toml"
+design = "designs/channel_group.json"
+
+[files]
+synth = "build/flow/channel_group/results/ihp-sg13g2/channel_group/base/1_synth.v"
+odb = "build/flow/channel_group/results/ihp-sg13g2/channel_group/base/6_final.odb"
+gds = "build/flow/channel_group/results/ihp-sg13g2/channel_group/base/6_final.gds"
+
+# Kit macros, simulated by the bench's model with its planted fault
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_fault_model.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_fault_model.sv", "tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
