@@ -62,7 +62,8 @@
       "tests/cases/workload",
       "tests/cases/frames",
       "tests/cases/capture",
-      "tests/cases/single"
+      "tests/cases/single",
+      "tests/cases/signed_seeds"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -104,6 +104,9 @@ Partition timing
 * Seed beat ``k`` carries half ``k[0]`` (0 for bits 31:0, 1 for bits 63:32)
   of the seed for local channel ``k[4:1]`` of partition ``k[6:5]``. A
   partition keeps the beats whose ``k[6:5]`` equals ``group_index``.
+* ``rst_n`` is registered at the boundary like every other input, so an
+  input in the first cycle in which ``rst_n`` is high is dropped.
+* A read with ``bist_compare`` low leaves ``bist_fail`` low.
 * ``cap_error`` holds its value until the next ``cap_done``. A ``cap_start``
   during a capture restarts it.
 * A BIST command in cycle ``t`` (``bist_read`` or ``bist_write``, with

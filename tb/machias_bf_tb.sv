@@ -37,6 +37,7 @@ module machias_bf_tb;
   localparam int ANGLE_LIMIT      = 16600;
   localparam int MBIST_OPERATIONS = 5120;
   localparam int MBIST_LIMIT      = 12000;
+  localparam int MBIST_RUN_CYCLES = 5147;
   localparam int MEMORIES         = 19;
   localparam int CORE_RESET_MIN   = 8;
   localparam int FABRIC_RESET_MIN = 4;
@@ -91,7 +92,7 @@ module machias_bf_tb;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic        irq;
-  logic [26:0] scan_out;
+  logic [33:0] scan_out;
 
   // The only slave on the bus returns its own ready
   wire ahb_hready = ahb_hreadyout;
@@ -136,7 +137,7 @@ module machias_bf_tb;
     .irq           (irq),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (27'd0),
+    .scan_in       (34'd0),
     .scan_out      (scan_out)
   );
 
@@ -259,7 +260,28 @@ module machias_bf_tb;
     end
   end
 
-  // Issue one transfer from a falling fabric edge, with the bus already held
+  // Bus as sampled at the last rising fabric edge, ahead of the slave's own update
+  logic       sampled_hready = 1'b1;
+  logic       sampled_hresp  = 1'b0;
+  logic [31:0] sampled_hrdata = '0;
+
+  always @(posedge clk_fabric) begin
+    sampled_hready <= ahb_hready;
+    sampled_hresp  <= ahb_hresp;
+    sampled_hrdata <= ahb_hrdata;
+  end
+
+  // Wait states of the last address phase
+  int address_waits = 0;
+
+  task automatic ahb_release();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  // Issue one transfer from a falling fabric edge, with the bus already held.
+  // The address phase stays on the bus until a rising edge samples HREADY high,
+  // and the data phase ends at the first later edge with HREADY high.
   task automatic ahb_issue(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                            output logic [31:0] rdata, output int response);
     int resets_seen;
@@ -267,15 +289,7 @@ module machias_bf_tb;
     resets_seen = fabric_resets;
     rdata = '0;
     response = ABORTED;
-    waited = 0;
-    while (!ahb_hreadyout && rst_fabric_n) begin
-      @(negedge clk_fabric);
-      if (++waited > 400) begin
-        fail($sformatf("AHB slave never ready for an access to 0x%03h", address));
-        return;
-      end
-    end
-    if (!rst_fabric_n || fabric_resets != resets_seen) return;
+    if (!rst_fabric_n) return;
 
     // Address phase
     ahb_hsel = 1'b1;
@@ -283,24 +297,35 @@ module machias_bf_tb;
     ahb_haddr = {20'h0, address};
     ahb_hwrite = write;
     ahb_hsize = transfer_size;
-    @(negedge clk_fabric);
+    waited = 0;
+    do begin
+      @(negedge clk_fabric);
+      if (fabric_resets != resets_seen) begin
+        ahb_release();
+        return;
+      end
+      if (++waited > 400) begin
+        ahb_release();
+        fail($sformatf("address phase of an access to 0x%03h never taken", address));
+        return;
+      end
+    end while (!sampled_hready);
+    address_waits = waited - 1;
 
     // Data phase
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
+    ahb_release();
     ahb_hwdata = write ? wdata : 32'h0;
     waited = 0;
-    while (!ahb_hreadyout) begin
-      if (fabric_resets != resets_seen) return;
+    do begin
       @(negedge clk_fabric);
+      if (fabric_resets != resets_seen) return;
       if (++waited > 400) begin
         fail($sformatf("AHB access to 0x%03h hangs", address));
         return;
       end
-    end
-    if (fabric_resets != resets_seen) return;
-    response = ahb_hresp ? ERROR : OKAY;
-    rdata = ahb_hrdata;
+    end while (!sampled_hready);
+    response = sampled_hresp ? ERROR : OKAY;
+    rdata = sampled_hrdata;
   endtask
 
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -504,6 +529,9 @@ module machias_bf_tb;
   logic [131:0] rx_lines [0:4*CAPTURE_CYCLES-1];
   int rx_generation = 0;
 
+  // Cycle of the stream whose beats are dropped on all four streams, -1 for none
+  int rx_drop_cycle = -1;
+
   task automatic idle_streams();
     for (int g = 0; g < 4; g++) begin
       rx_valid[g] = 1'b0;
@@ -518,7 +546,7 @@ module machias_bf_tb;
     for (int k = 0; k < CAPTURE_CYCLES; k++) begin
       if (generation != rx_generation) return;
       for (int g = 0; g < 4; g++) begin
-        rx_valid[g] = rx_lines[4*k+g][129];
+        rx_valid[g] = rx_lines[4*k+g][129] && k != rx_drop_cycle;
         rx_first[g] = rx_lines[4*k+g][128];
         rx_data[g]  = rx_lines[4*k+g][127:0];
       end
@@ -896,12 +924,27 @@ module machias_bf_tb;
       else check_status(6'h0, (6'h1 << OVERRUN) | (6'h1 << CAPTURE_ERROR), $sformatf("after capture %0d", n));
     end
     wait_frames(1, 40000);
+
+    // Drop one second beat alone, which opens a frame that is never drained
+    load_case("single");
+    load_setup("single", 1'b0, 1'b0);
+    wait_angle_idle(20000);
+    clear_status();
+    $readmemh({case_path("single"), "/rx_0.hex"}, rx_lines);
+    for (int k = 600; k < CAPTURE_CYCLES && rx_drop_cycle < 0; k++) begin
+      if (rx_lines[4*k][129] && !rx_lines[4*k][128]) rx_drop_cycle = k;
+    end
+    fire_event(0, 1'b1, 1'b0, 1'b1, 1'b0);
+    note($sformatf("second beat dropped in stream cycle %0d", rx_drop_cycle));
+    core_wait(CAPTURE_CYCLES + 100);
+    rx_drop_cycle = -1;
+    check_status(6'h1 << CAPTURE_ERROR, 6'h1 << OVERRUN, "after a capture missing one second beat");
     finish_run();
   endtask
 
   // Seed change during an angle, and tx_first into open and closed frames
   task automatic run_seed_change();
-    watchdog_limit = 120000;
+    watchdog_limit = 140000;
     start_up();
     load_case("single");
     load_setup("single", 1'b0, 1'b0);
@@ -938,6 +981,16 @@ module machias_bf_tb;
     fire_event(0, 1'b1, 1'b0, 1'b0, 1'b1);
     wait_frames(3, 40000);
     check_status(6'h1 << FRAME_SENT, (6'h1 << FRAME_DISCARDED) | (6'h1 << OVERRUN), "after a frame started without tx_first");
+
+    // Random seeds, whose differences go negative inside the aperture
+    load_case("signed_seeds");
+    load_setup("signed_seeds", 1'b0, 1'b0);
+    wait_angle_idle(20000);
+    clear_status();
+    expect_frame("signed_seeds", 0, 1'b0);
+    play_event(0);
+    wait_frames(4, 40000);
+    check_status(6'h1 << FRAME_SENT, (6'h1 << FRAME_DISCARDED) | (6'h1 << OVERRUN) | (6'h1 << CAPTURE_ERROR), "after the frame with random seeds");
     finish_run();
   endtask
 
@@ -984,6 +1037,7 @@ module machias_bf_tb;
     cycles = result[15:0];
     $display("FIGURE mbist_cycles %0d", cycles);
     if (cycles > MBIST_LIMIT || cycles < MBIST_OPERATIONS) fail($sformatf("MBIST_CYCLES %0d", cycles));
+    if (cycles != MBIST_RUN_CYCLES) fail($sformatf("MBIST_CYCLES %0d, the run takes %0d", cycles, MBIST_RUN_CYCLES));
     reg_read(REG_MBIST_RESULT, result);
     note($sformatf("MBIST_RESULT 0x%08h", result));
     if (!result[31] || result[18:0] != 0) fail($sformatf("MBIST_RESULT 0x%08h, expected every memory passing", result));
@@ -1023,6 +1077,7 @@ module machias_bf_tb;
     if (!$value$plusargs("fault_address=%d", address)) address = 0;
     start_up();
     perform_mbist(cycles, result);
+    if (cycles != MBIST_RUN_CYCLES) fail($sformatf("MBIST_CYCLES %0d with a fault, the run takes %0d", cycles, MBIST_RUN_CYCLES));
     if (result[31] || result[18:0] != 19'(1 << failing)) begin
       fail($sformatf("MBIST_RESULT 0x%08h, expected memory %0d alone failing", result, failing));
     end
@@ -1143,8 +1198,12 @@ module machias_bf_tb;
         rst_fabric_n = 1'b1;
         ahb_issue(1'b0, REG_ID, 32'h0, value, response);
         ahb_lock = 1'b0;
-        note($sformatf("read in the first cycle after the fabric reset: response %0d data 0x%08h", response, value));
+        note($sformatf("read in the first cycle after the fabric reset: %0d wait states, response %0d data 0x%08h",
+                       address_waits, response, value));
         if (response != OKAY || value != ID_VALUE) fail("first access after the fabric reset failed");
+
+        // The slave leaves reset on the second rising edge, so the third takes the address
+        if (response != ABORTED && address_waits != 2) fail($sformatf("%0d wait states after the fabric reset, expected 2", address_waits));
       end
     join
 

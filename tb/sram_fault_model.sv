@@ -72,11 +72,13 @@ module sram_fault_model #(
     return result;
   endfunction
 
-  // Access with a one-cycle read, written through on a write with read
+  // Access with a one-cycle read, written through on a write with read.
+  // The planted fault sits in the cell, so a write-through returns the data
+  // being written, as the kit's model does, and only a plain read shows it.
   always @(posedge clock) begin
     if (enable && write) begin
       memory[address] <= (memory[address] & ~mask) | (data & mask);
-      if (read) read_data <= stuck((memory[address] & ~mask) | (data & mask), address);
+      if (read) read_data <= (memory[address] & ~mask) | (data & mask);
     end else if (enable && read) begin
       read_data <= stuck(memory[address], address);
     end

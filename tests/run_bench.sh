@@ -1,20 +1,23 @@
 #!/bin/bash
 # Build the top-level testbench with Verilator and run chosen runs
 #
-# Usage: tests/run_bench.sh [-j JOBS] [RUN ...]
+# Usage: tests/run_bench.sh [-j JOBS] [-o FOLDER] [RUN ...]
 # A RUN is a test name such as workload or reset_core; with none, every run
 # listed in designs/machias_bf.json is played. Run from the project's root.
+# The build and logs go to build/bench unless -o names another folder.
 
 set -u
 cd "$(dirname "$0")/.."
 
 jobs=4
-if [ "${1:-}" = "-j" ]; then
-  jobs=$2
-  shift 2
-fi
-
 out=build/bench
+while [ "${1:-}" = "-j" ] || [ "${1:-}" = "-o" ]; do
+  case "$1" in
+    -j) jobs=$2 ;;
+    -o) out=$2 ;;
+  esac
+  shift 2
+done
 mkdir -p "$out"
 
 # Read the file list and the runs from the design's JSON
