@@ -1,0 +1,400 @@
+MACHIAS-BF implementation
+=========================
+
+MACHIAS-BF is built in two levels in IHP SG13G2. The partition
+``channel_group`` is hardened once and placed four times at the top
+``machias_bf``, which adds the compounding datapath, the register file, the
+MBIST controller and three memories of its own. Both levels run through
+OpenROAD-flow-scripts with the project's own Tcl hooks, and every hook finds
+its objects (macros, ports, flops) by query. This guide gives the floorplan,
+clocking, power grid and port budgets with their derivation, and tells you how
+to run the flow and its checks.
+
+Running the flow
+----------------
+
+Each level is built by its own targets. A stage is redone when the content of
+its inputs changed (RTL, constraints, flow settings or hooks), and the flow
+restarts from that stage. Results land under ``build/flow/LEVEL/``, and every
+run uses 8 threads, so a rerun gives the same database.
+
+================================ ===============================================
+Target                           Result
+================================ ===============================================
+``make synth-channel_group``     synthesized partition, ``1_synth.odb``
+``make place-channel_group``     floorplan, grid, scan, placement, ``3_place.odb``
+``make abstract-channel_group``  placed partition's LEF and Liberty views
+``make cells-LEVEL``             cell count and area of the synthesized level
+``make synth-machias_bf``        synthesized top, on the partition's views
+``make place-machias_bf``        placed top, ``3_place.odb``
+``make check-floorplan``         floorplan and scan targets of the placed levels
+``make memory-paths``            memory path report of the placed partition
+================================ ===============================================
+
+``make check-floorplan`` checks ``channel_group`` unless you name the levels,
+as in ``make check-floorplan CHECK_LEVELS="channel_group machias_bf"``.
+
+Placed timing at the slow corner comes from
+``scripts/placed_sta.sh LEVEL placed_timing.tcl``, which loads the placed
+database with the functional constraints (scan held off), the slow Liberty
+views and placement parasitics. It reports TNS, WNS, slew and capacitance
+violators and the 20 worst setup paths with their logic depth.
+
+Partition floorplan
+-------------------
+
+Outline
+~~~~~~~
+
+The outline follows from the first synthesis of the full RTL at 52%
+utilization, where utilization counts standard cells and macros over the core.
+
+=============================== ===================
+Item                            Value
+=============================== ===================
+Standard cells                  20,970 (328,296 um2)
+Flops                           3,606
+Logic cells, without buffers    14,212
+Channel memories                4 x 150,102 um2
+Content                         928,706 um2
+Core at 52%                     1,785,973 um2
+Core                            1,270.08 x 1,394.82 um
+Die                             1,280.00 x 1,402.38 um
+=============================== ===================
+
+The width is fixed by the top. Four partitions and three 40 um channels make a
+row of 4 x 1,280 + 3 x 40 = 5,240 um, which must fit the top's core width
+(5,665.92 um, see below). The height then follows from the area, rounded to
+whole rows of 3.78 um. The core is inset by 4.8 um on the sides and 3.78 um at
+top and bottom, which leaves room for the pins and no ring, because the
+partition's supply pins are its TopMetal1 straps.
+
+The floorplan check measures the utilization of the synthesized netlist over
+the placed core and allows 1.5 points either way. If the RTL grows past that,
+derive the outline again from this table.
+
+Memory column
+~~~~~~~~~~~~~
+
+The four 512x64 memories (784.48 x 191.34 um) stand in a column on the west
+edge, never turned by 90 degrees. Their LEF has every signal pin on the south
+edge in R0, so a memory placed MX has its pins on the north edge. From the
+south the column holds:
+
+======== ============ ======================== ===============
+Memory   Orientation  Pins face                Lower edge (um)
+======== ============ ======================== ===============
+M0       MX           north, into channel A    3.78
+M1       R0           south, into channel A    508.86
+M2       MX           north, into channel B    700.20
+M3       R0           south, into channel B    1,207.26
+======== ============ ======================== ===============
+
+M1 and M2 stand back to back. The backs of M0 and M3 lie on the partition's
+south and north edges. ``flow/channel_group/macros.tcl`` finds the instances
+of ``RM_IHPSG13_1P_512x64_c2_bm_bist``, orders them by the index in
+``u_memN``, and splits the height left by the macros between the two channels
+in whole rows (313.74 um for channel A, 315.72 um for channel B).
+
+A channel must hold at least its two memories' own registers. Each memory has
+9 address, 64 write data and 3 enable flops and 64 read data capture flops,
+so a channel holds 280 scan flops (about 19,000 um2 with their tie cells) and
+the BIST comparators. In front of each memory's pins a band 40 um deep
+(31,400 um2, 9 rows after the halo) holds that memory's flops and the tie
+cells of its constant pins at about 30% density. The rest of each channel
+takes lane selection and BIST compare logic, and with the outline fixed by the
+area each channel is far wider than its registers need. A halo of 6 um of cut
+rows surrounds every macro.
+
+East column
+~~~~~~~~~~~
+
+The east column, about 480 um wide, holds the receive input register at its south
+edge, the seed buffer, the delay generators, the read scheduler and the
+partial-pixel adder. The macros' obstructions cover Metal1 to Metal4 over the
+whole west column, so every pin sits on the east column's edges, from
+x = 805.28 um to x = 1,264.88 um:
+
+* the receive stream (``rx_valid``, ``rx_first``, ``rx_data``) on the south
+  edge,
+* the clock, reset and the whole top interface on the north edge, in the order
+  of the interface table (``flow/channel_group/pins.tcl``).
+
+Pins are Metal4, 0.3 um wide, spread evenly and snapped to the 0.48 um track
+grid, and fixed so that later pin placement leaves them alone.
+
+Memory paths
+~~~~~~~~~~~~
+
+No cell may stand between a macro's read data and its capture flop, nor
+between the address, write data and enable flops and the macro. The flow keeps
+this in three steps:
+
+1. ``flow/common/memory_bands.tcl`` marks every net at a macro's functional
+   pins dont_touch, so that no repair inserts a buffer there, and puts the
+   flops on those nets into the band in front of the macro.
+2. ``flow/common/memory_registers.tcl`` moves each of these flops in front of
+   its own pin after global placement. Detailed placement then legalizes them.
+3. ``scripts/memory_paths.tcl`` (``make memory-paths``) traces each macro's
+   A_DOUT, A_ADDR, A_DIN, A_MEN, A_WEN and A_REN nets and fails on any cell
+   between macro and flop, repair buffers included. It also reports the worst
+   functional setup slack into and out of each macro at the slow corner.
+
+The first placement without these steps had 135 cells on such nets, mostly
+repair buffers on the write data of M2 and M3. With the bands alone, the
+capture flops spread along their band and the read data nets of M0 went over
+the macro's 0.06 pF output limit.
+
+Top floorplan
+-------------
+
+The die is a 2:1 rectangle from 50% utilization, counting each partition by
+its outline.
+
+=============================== ===================
+Item                            Value
+=============================== ===================
+Top standard cells              28,292 (463,122 um2)
+Top flops                       5,087
+Partitions                      4 x 1,795,046 um2
+Compound banks, seed memory     2 x 150,102 + 50,489 um2
+Content                         7,994,003 um2
+Core at 50%                     15,988,006 um2
+Core                            5,665.92 x 2,819.88 um
+Die                             5,685.12 x 2,842.56 um
+=============================== ===================
+
+The four partitions stand in a row on the south edge in index order, each
+right above its receive stream, with 40 um channels between them. The row is
+5,240 um wide and centred, so ``u_group0`` starts at x = 222.72 um. The
+compound banks and the seed memory stand along the north edge near the centre
+(bank 0, seed memory, bank 1 from west to east, 40 um apart), all in R0 with
+their pins facing south towards the top logic. The top logic fills the band
+of about 1,230 um between the partition row and the memories.
+
+The keep-out for the die's process and temperature monitor is 200 x 200 um at
+x = 1,480 to 1,680 um and y = 1,800 to 2,000 um, in the north half, west of
+centre and between the partition row and the memories. It carries a
+placement blockage and routing obstructions on every layer below TopMetal2,
+so that neither cells nor wires nor the grid's TopMetal1 enter it.
+
+The receive pins stand on the south edge right under the matching partition
+pins, so each receive stream crosses only the 11 um core margin. All other
+pins stand on the north edge in the order of the interface table, spread over
+the spans west and east of the memories (``flow/machias_bf/floorplan.tcl``).
+
+Clocking and modes
+------------------
+
+============ ================================= ==========================================
+Mode         Clocks                            Case analysis
+============ ================================= ==========================================
+func         clk_core 8.333 ns, clk_fabric 20  test_mode 0, scan_en 0
+shift        both 40 ns                        test_mode 1, scan_en 1
+mbist        clk_core 8.333 ns, clk_fabric 20  test_mode 0, scan_en 0, A_BIST_EN 1
+============ ================================= ==========================================
+
+Each level has one SDC per mode in ``sdc/``. The MBIST enable is an internal
+register, so the mbist mode holds the A_BIST_EN pins of every memory, found
+by their master. Every constraint uses 0.25 ns setup and 0.05 ns hold
+uncertainty and 5% derates on cell and net delays, early and late. Port
+budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``).
+
+The flow reads the func SDC with the environment variable ``FLOW_SCAN_FREE``
+set, which leaves test_mode and scan_en free. Repair then also sees the shift
+and reset bypass paths, which sign-off times in the shift mode.
+
+``clk_fabric`` is asynchronous to ``clk_core``. Every path between them is
+bounded by ``set_max_delay -ignore_clock_latency`` of one core period, with
+hold removed in both directions, and no clock groups. The asynchronous resets
+are bounded to one period of their own clock (one shift period in the shift
+mode), because in test mode the reset pins reach every flop directly.
+
+Clock gates are the instantiated ``sg13g2_slgcp_1`` cells of the
+``clock_gate`` wrapper. The kit lists them as dont-use, which keeps synthesis
+and repair from adding or resizing them, and every instantiated gate stays in
+the netlist (70 in the partition, 84 at the top).
+
+Port budgets
+------------
+
+The latency from the top's broadcast to the partial sums is 13 cycles: one
+top launch flop, 11 cycles in the partition from its input register to its
+output flop, and one top capture flop. Each crossing of the partition boundary
+is therefore one full cycle, shared between a top flop with the top's wire and
+a partition flop with its own wire. Of the 8.083 ns left after setup
+uncertainty:
+
+* The top's share is its clock-to-output (about 0.5 ns at the slow corner)
+  and a wire of up to 1.5 mm. The partitions span 5,240 um and the broadcast
+  launch sits over the row's centre, so the farthest partition pin lies about
+  1.5 mm away. Buffered at 0.10 to 0.15 ns per 100 um this takes 1.5 to
+  2.25 ns, and 2.4 ns with the 5% derate. With about 0.5 ns for the skew
+  between the top's and the partition's registers the top needs about 3.4 ns,
+  so it gets 4.0 ns.
+* The partition keeps 4.08 ns, for its port buffer, the wire from its north
+  edge to its input register (at most about 400 um) and the register's setup,
+  or for its output flop's clock-to-output and the wire to its pin. Either
+  takes about 1.2 ns.
+
+The receive streams have no top logic. The top's own budget is 3.0 ns at its
+ports, and the partition adds the top's port buffer and 11 um of wire, so it
+takes 3.4 ns and keeps 4.68 ns for its input register at its south edge.
+
+==================================================== ========= ============ ===========
+Partition port                                       Direction Budget (ns)  Load or drive
+==================================================== ========= ============ ===========
+rx_valid, rx_first, rx_data                          in        3.4          sg13g2_buf_2
+rst_n, group_index, cap_start, beam_*, bist_* inputs in        4.0          sg13g2_buf_2
+cap_done, cap_error, sum_valid, sum_data, bist_fail  out       4.0          20 fF
+test_mode, scan_en                                   in        2.0          sg13g2_buf_2
+scan_in (func, mbist)                                in        4.0          sg13g2_buf_2
+scan_out (func, mbist)                               out       4.0          20 fF
+scan_in, scan_out (shift, 40 ns)                     in, out   10.0         as above
+clk_core                                             in                     sg13g2_buf_8
+==================================================== ========= ============ ===========
+
+Every minimum delay is 0. The tester holds test_mode and scan_en still around
+every capture, so they get only the top's wire. The output load of 20 fF is
+the first 100 um of top wire and a buffer input. The abstract views are
+written from the same SDC without the drivers (``ABSTRACT_VIEW``), because a
+timing model would count a driver into every arc.
+
+At the top, the budgets of the statement of work apply: receive streams
+3.0 ns, transmit events 3.3 ns, frames and ``frame_ready`` 3.75 ns with
+20 fF, and AHB-Lite 10 ns on the fabric clock. ``irq`` gets the AHB-Lite
+budget, because the interrupt controller samples it on the fabric clock.
+test_mode and scan_en get 1.0 ns, since they must still cross the top to the
+partitions' 2.0 ns budget, and each scan port gets 2.0 ns against the clock of
+its chain's flops (10 ns in the shift mode).
+
+Power grid
+----------
+
+The partition's grid has Metal1 rails (0.44 um) under the cell rows and
+vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, joined to the
+rails by stacked vias. The TopMetal1 straps are the partition's supply pins,
+and the top joins them from its TopMetal2 straps with vias only.
+
+The memories' supplies (VDD!, VDDARRAY! and VSS!) are vertical Metal4 stripes
+across the macro. VDD! covers only the 38.8 um periphery band at the pin
+edge, and VDDARRAY! the array above it. Horizontal Metal5 straps 2.2 um wide
+at a pitch of 18.9 um therefore cross the macros, so that at least one VDD
+strap lands on the periphery band in either orientation, and they join the
+TopMetal1 straps above. Horizontal Metal5 over the logic would block the
+stacked vias from the rails (the grid generator could not connect the rails,
+PDN-0179), so Metal5 stays over the memories.
+
+The top adds horizontal TopMetal2 straps 4.0 um wide at 75.6 um pitch, the
+chip's power, which carry its supply pins. Its own TopMetal1 straps and the
+same Metal5 memory grid serve the banks and the seed memory.
+
+Signals route on Metal2 to Metal5 in the partition and up to TopMetal1 at the
+top. Both levels put every signal layer on the cells' grid (0.48 um across,
+0.42 um up) and reserve 65% of Metal2, 50% of Metal3 and 15% above for global
+routing.
+
+Scan
+----
+
+Flops become scan flops after the floorplan and before the grid, because
+``scan_replace`` crashes on IHP once the grid is built. After global placement
+``flow/common/scan_stitch.tcl`` stitches them by location, in a serpentine
+through 30 um stripes, on the scan ports that the RTL declares:
+
+* The partition has six chains on ``scan_in[5:0]`` and ``scan_out[5:0]``.
+* The top has nine core chains on ports 24 to 32 and one fabric chain on
+  port 33, and ports 0 to 23 pass to the partitions. No chain mixes clocks.
+
+A memory band enters the order as one piece: first the flops whose outputs
+drive the macro (their nets take no buffer, so each hands the chain to a close
+neighbour), then back along the capture flops. A chain never ends on such a
+flop nor on a synchronizer's first stage, and it reaches its output port
+through the port buffer, which stands at the pin. The stitcher stops the flow
+if a chain would exceed 700 flops.
+
+The placer runs without timing, as the chains are stitched afterwards. Setup
+repair follows detailed placement (``flow/common/place_repair.tcl``), then
+the cells are legalized again and joined to the supplies.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads the placed database, the synthesized
+netlist and the level's flow settings, and fails on any of these:
+
+* utilization of the synthesized netlist over the placed core off the target
+  (52% in the partition, 50% at the top) by more than 1.5 points, or a core
+  that differs from the settings,
+* a macro turned by 90 degrees, not fixed, outside the core, off the
+  manufacturing grid, overlapping another, or with its pins facing away from
+  the logic or within 20 um of the core edge,
+* a supply pin off its net, or a supply net whose grid does not reach every
+  pin,
+* a pin on the wrong edge, over a partition memory, or a top receive pin not
+  under its partition,
+* a cell, or a wire below TopMetal2, inside the keep-out, or no routing
+  blockage over it,
+* a routing layer setting other than Metal5 (partition) or TopMetal1 (top),
+  or a signal pin or wire above it,
+* a scan chain that does not run from its input port to its output port, that
+  holds more than 700 flops or leaves its level, or any scan flop off the
+  chains.
+
+A check that cannot read its inputs fails. Each script was seen to fail on a
+bad input kept under ``tests/cases/``:
+
+================================ ================================================ ===========================
+Case                             Bad input                                        Failure
+================================ ================================================ ===========================
+``floorplan_moved_pin``          ``move_pin.tcl`` moves ``sum_valid`` to the       pin on the wrong edge
+                                 west edge of a copy of the placed partition
+``floorplan_wrong_outline``      settings with an outline for 45% utilization     core differs from settings
+``memory_path_buffer``           ``insert_buffer.tcl`` puts a buffer on           cell between flop and macro
+                                 ``u_mem0``'s A_ADDR[0] in a copy
+================================ ================================================ ===========================
+
+To repeat a case, run its Tcl with ``CASE_INPUT`` and ``CASE_OUTPUT`` set to
+the placed database and a copy under ``build/``, then the check with
+``CHECK_PLACED`` (floorplan) or ``STA_DATABASE`` (memory paths) pointing at the
+copy. For the outline case, set ``CHECK_CONFIG`` to the case's settings.
+
+Placed results
+--------------
+
+These figures come from the placed databases at the slow corner, with ideal
+clocks, placement parasitics, scan flops, clock gates, OCV and uncertainty,
+and the functional constraints. Hold is left to the clock tree, which must
+clock each memory about 1 ns ahead of its flops, so the hold figures below
+are not yet meaningful. The top's figures rest on the partition's placed
+abstract and are estimates, and they leave out paths inside the partitions.
+
+=========================== =================== ===================
+Figure                      channel_group       machias_bf
+=========================== =================== ===================
+Utilization (synthesized)   52.42%              50.03%
+Setup WNS                   -0.22 ns            -0.06 ns
+Setup TNS                   -1.00 ns            -0.28 ns
+Worst SRAM setup slack      0.98 ns             0.97 ns
+Scan chains (flops)         6 x 601             9 x 548 to 554, 1 x 104
+Flow run, 8 threads         3 min               9 min after the partition
+=========================== =================== ===================
+
+The partition's worst setup paths start at ``u_capture/cap_start_q``: a
+high-fanout select on the write data registers of M2 and M3 (depth 20 to 21,
+-0.22 ns), of which about 3.4 ns is the repair's buffer tree. Next come
+``u_read_scheduler/pixel_pipe`` to the memory enables (depth 27 to 29) and
+``pixel_q`` to the delay generators (depth 21).
+
+At the top the worst paths lie in ``u_compound/u_accumulator``, from
+``fraction`` and ``phase`` to ``main_term`` and ``next_term`` (depth 35 to
+39, -0.06 ns). The compound banks' address nets break the macros' 0.6 ns
+input slew limit (up to 1.9 ns): each ``port_address`` flop drives a bank's
+A_ADDR and also logic 1 mm away, and the net must stay unbuffered. An address
+register of its own for each bank, loaded by nothing else, removes this.
+
+Not yet run: clock tree, routing, hold repair, and the flat timing of both
+levels. Sign-off's early run passes on the placed partition and on the
+synthesized top in all three modes once the sign-off configuration lists the
+three SDCs of each level and the port budgets above.

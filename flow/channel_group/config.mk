@@ -1,0 +1,46 @@
+# channel_group partition
+
+export DESIGN_NAME = channel_group
+export DESIGN_NICKNAME = channel_group
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
+include $(dir $(DESIGN_CONFIG))/../common/kit.mk
+FLOW_LEVEL = $(PROJECT_DIR)/flow/channel_group
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+PARTITION_UNITS = channel_group capture_unit seed_buffer delay_generator read_scheduler \
+  channel_sum bist_compare sram_512x64 clock_gate
+export VERILOG_FILES = $(foreach unit,$(PARTITION_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv)
+export SDC_FILE = $(PROJECT_DIR)/sdc/channel_group_func.sdc
+# Leave scan_en and test_mode free in the func SDC, so repair sees shift paths
+export FLOW_SCAN_FREE = 1
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# Floorplan
+export DIE_AREA = 0 0 1280 1402.38
+export CORE_AREA = 4.8 3.78 1274.88 1398.6
+export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_COMMON)/fastroute.tcl
+export FOOTPRINT_TCL = $(FLOW_LEVEL)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/macros.tcl
+export MACRO_PLACE_HALO = 6 6
+export MEMORY_BANDS = 1
+export TAPCELL_TCL = $(FLOW_COMMON)/tapcell.tcl
+export PDN_TCL = $(FLOW_LEVEL)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
+export SCAN_GROUPS = clk_core 0 6
+export SCAN_MAX_LENGTH = 700
+export HOLD_SLACK_MARGIN = 0.03
+# The placement optimizer moves cells out of the memory bands
+export ENABLE_DPO = 0

@@ -1,0 +1,5 @@
+# Row cutting
+
+# Keep a halo of empty rows around every macro. The kit has no tap cells.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
