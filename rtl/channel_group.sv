@@ -1,7 +1,7 @@
 // Channel group partition
 
 module channel_group #(
-  parameter int DELAY_GENERATORS = 16
+  parameter int DELAY_GENERATORS = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
