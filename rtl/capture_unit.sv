@@ -40,7 +40,6 @@ module capture_unit (
   logic [1:0]   current_phase;
   logic [8:0]   current_word;
   logic         load_data;
-  logic         keep_beat;
   logic         error_set;
   logic         first_clk;
   logic         second_clk;
@@ -76,25 +75,21 @@ module capture_unit (
     write_low  = 1'b0;
     write_high = 1'b0;
     load_data  = 1'b0;
-    keep_beat  = 1'b0;
     error_set  = 1'b0;
     if (window) begin
       case (current_phase)
         2'd0: begin
           write_low = 1'b1;
           load_data = 1'b1;
-          keep_beat = first_beat;
           error_set = ~first_beat & ~hunting;
         end
         2'd1: begin
           load_data = second_beat;
-          keep_beat = second_beat;
           error_set = first_beat;
         end
         default: begin
           write_high = 1'b1;
           load_data  = ~got_second;
-          keep_beat  = second_beat;
           error_set  = hunting | (got_second ? rx_valid_q : ~second_beat);
         end
       endcase
@@ -136,7 +131,10 @@ module capture_unit (
 
   // Hold each beat for its memory pair, or zero for a missing one
   // Each pair of memories has its own data flops, so that no flop drives
-  // memory pins in both channels.
+  // memory pins in both channels. The first pair loads only in phase 0,
+  // which keeps a first beat, and the second pair only in phases 1 and 2,
+  // which keep a second beat, so the data selects come from the input flops
+  // and not from the phase logic.
   clock_gate u_first_gate (
     .clk         (clk),
     .enable      (load_data & (current_phase == 2'd0)),
@@ -155,7 +153,7 @@ module capture_unit (
     if (!rst_n) begin
       first_data <= '0;
     end else begin
-      first_data <= keep_beat ? rx_data_q : '0;
+      first_data <= first_beat ? rx_data_q : '0;
     end
   end
 
@@ -163,7 +161,7 @@ module capture_unit (
     if (!rst_n) begin
       second_data <= '0;
     end else begin
-      second_data <= keep_beat ? rx_data_q : '0;
+      second_data <= second_beat ? rx_data_q : '0;
     end
   end
 

@@ -73,6 +73,7 @@ module channel_group #(
   logic [3:0]        mem_enable;
   logic [3:0]        mem_write_enable;
   logic [3:0]        mem_read_enable;
+  logic [3:0]        read_issued;
   logic [3:0][8:0]   mem_address;
   logic [3:0][63:0]  mem_read_data;
   logic [3:0][63:0]  read_word;
@@ -199,21 +200,42 @@ module channel_group #(
   // leaves no room for logic in front of the macro.
   assign memory_write = {write_high, write_high, write_low, write_low};
 
-  always_ff @(posedge clk_core or negedge rst_int_n) begin
-    if (!rst_int_n) begin
-      mem_enable       <= '0;
-      mem_write_enable <= '0;
-      mem_read_enable  <= '0;
-      mem_address      <= '0;
-      capture_enable   <= '0;
-    end else begin
-      for (int m = 0; m < 4; m++) begin
+  // Give each macro its own port flops, and the capture its own read flops
+  // The flops are kept, each macro's in a block of its own, because register
+  // merging would join equal copies and hang one macro net on another macro
+  // or on the capture logic.
+  for (genvar m = 0; m < 4; m++) begin : gen_port
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_int_n) begin
+      if (!rst_int_n) begin
+        mem_enable[m]       <= 1'b0;
+        mem_write_enable[m] <= 1'b0;
+        mem_read_enable[m]  <= 1'b0;
+        mem_address[m]      <= '0;
+      end else begin
         mem_enable[m]       <= memory_write[m] | read_request[m];
         mem_write_enable[m] <= memory_write[m];
         mem_read_enable[m]  <= read_request[m] & ~memory_write[m];
         mem_address[m]      <= memory_write[m] ? write_address : read_address[m];
-        capture_enable[m]   <= mem_read_enable[m] | bist_read_q;
       end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core or negedge rst_int_n) begin
+    if (!rst_int_n) begin
+      read_issued <= '0;
+    end else begin
+      read_issued <= read_request & ~memory_write;
+    end
+  end
+
+  // Open the capture in the cycle after each read
+  always_ff @(posedge clk_core or negedge rst_int_n) begin
+    if (!rst_int_n) begin
+      capture_enable <= '0;
+    end else begin
+      capture_enable <= read_issued | {4{bist_read_q}};
     end
   end
 

@@ -230,6 +230,7 @@ module compound_accumulator (
   logic               term_done;
   logic               clk_main;
   logic               clk_next;
+  logic               next_select;
   logic signed [15:0] term_pixel [4];
   logic [4:0]         term_weight;
   logic signed [20:0] term_product [4];
@@ -240,14 +241,25 @@ module compound_accumulator (
   assign term_main = active && !flush && phase == 2'd2;
   assign term_next = active && !flush && phase == 2'd3;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      term_pixel[lane]   = term_next ? next_pixel[lane] : main_pixel[lane];
-      term_product[lane] = 21'(term_pixel[lane]) * $signed({1'b0, term_weight});
+  // Choose the next term's pixel and weight one cycle ahead
+  // A main-term cycle is always followed by its next-term cycle, unless a new
+  // shift restarts the phases, so the multiplier inputs select from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_select <= 1'b0;
+      term_weight <= '0;
+    end else begin
+      next_select <= term_main && !shift_valid;
+      term_weight <= term_main ? next_weight : main_weight;
     end
   end
 
-  assign term_weight = term_next ? next_weight : main_weight;
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      term_pixel[lane]   = next_select ? next_pixel[lane] : main_pixel[lane];
+      term_product[lane] = 21'(term_pixel[lane]) * $signed({1'b0, term_weight});
+    end
+  end
 
   clock_gate u_gate_main (.clk(clk), .enable(term_main), .test_enable(scan_en), .gated_clk(clk_main));
   clock_gate u_gate_next (.clk(clk), .enable(term_next), .test_enable(scan_en), .gated_clk(clk_next));
@@ -423,6 +435,10 @@ module compound_accumulator (
     assign reference_grant[bank]  = reference_here && !write_here && !modify_here;
     assign drain_grant_bank[bank] = drain_here && !write_here && !modify_here && !reference_here;
 
+    // Load the address in every cycle
+    // The address register feeds nothing but its bank's pins, not even a hold
+    // path of its own, so the unbuffered net stays short. A disabled bank
+    // ignores the drain address it takes when idle.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         port_enable[bank]  <= 1'b0;
@@ -439,7 +455,7 @@ module compound_accumulator (
           port_address[bank] <= modify_address;
         end else if (reference_here) begin
           port_address[bank] <= reference_address;
-        end else if (drain_here) begin
+        end else begin
           port_address[bank] <= drain_address;
         end
       end

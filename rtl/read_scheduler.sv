@@ -27,14 +27,23 @@ module read_scheduler (
   logic [3:0]       in_aperture;
 
   // Track the pixel through its slot and its reads
+  // The slot flops are kept apart from each memory's copy below, which would
+  // otherwise merge with them.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_pipe <= '0;
+    end else begin
+      pixel_pipe <= {pixel_pipe[5:0], pixel};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_d1 <= '0;
       request_d2 <= '0;
       request_d3 <= '0;
     end else begin
-      pixel_pipe <= {pixel_pipe[5:0], pixel};
       request_d1 <= read_request;
       request_d2 <= request_d1;
       request_d3 <= request_d2;
@@ -59,22 +68,35 @@ module read_scheduler (
 
   // Address each memory for its channel of this slot cycle
   for (genvar m = 0; m < 4; m++) begin : gen_memory
+    logic [3:0]  memory_slot;
     logic [23:0] selected_delay;
     logic [6:0]  selected_aperture;
+
+    // Copy the slot for this memory's selects
+    // A copy of its own keeps the wide delay select off the slot flops, which
+    // also step every delay generator.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        memory_slot <= '0;
+      end else begin
+        memory_slot <= {pixel_pipe[2:0], pixel};
+      end
+    end
 
     always_comb begin
       selected_delay    = '0;
       selected_aperture = '0;
       for (int k = 0; k < 4; k++) begin
-        selected_delay    = selected_delay | ({24{slot[k]}} & 24'(delay[4 * m + k] >> 8));
-        selected_aperture = selected_aperture | ({7{slot[k]}} & aperture[4 * m + k]);
+        selected_delay    = selected_delay | ({24{memory_slot[k]}} & 24'(delay[4 * m + k] >> 8));
+        selected_aperture = selected_aperture | ({7{memory_slot[k]}} & aperture[4 * m + k]);
       end
     end
 
     assign position[m]     = {{2{selected_delay[23]}}, selected_delay} + tx_rounded;
     assign in_range[m]     = (position[m][25:21] == 5'd0);
     assign in_aperture[m]  = (pixel_index >= selected_aperture);
-    assign read_request[m] = (|slot) & in_range[m] & in_aperture[m];
+    assign read_request[m] = (|memory_slot) & in_range[m] & in_aperture[m];
     assign read_address[m] = position[m][20:12];
   end
 

@@ -374,6 +374,8 @@ module sequencer (
   logic        seed_men;
   logic        seed_wen;
   logic        seed_ren;
+  logic        read_issued;
+  logic        write_issued;
   logic [5:0]  seed_addr;
   logic [63:0] seed_din;
   logic [63:0] seed_dout;
@@ -419,23 +421,44 @@ module sequencer (
 
   // Reads take every other cycle, firmware writes fill the rest
   assign read_issue = seed_loading && !seed_phase;
-  assign write_issue = seed_write_request && !read_issue && !seed_wen && !seed_write_done;
+  assign write_issue = seed_write_request && !read_issue && !write_issued && !seed_write_done;
 
   // Drive the seed memory straight from flops
+  // These flops feed the macro pins alone. They are kept, because register
+  // merging would join them with the equal copies below that feed the logic.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seed_men          <= 1'b0;
-      seed_wen          <= 1'b0;
-      seed_ren          <= 1'b0;
-      seed_addr         <= '0;
+      seed_men  <= 1'b0;
+      seed_wen  <= 1'b0;
+      seed_ren  <= 1'b0;
+      seed_addr <= '0;
+    end else begin
+      seed_men  <= read_issue || write_issue;
+      seed_wen  <= write_issue;
+      seed_ren  <= read_issue;
+      seed_addr <= read_issue ? seed_offset : seed_write_address;
+    end
+  end
+
+  // Track the issued accesses for the logic
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued  <= 1'b0;
+      write_issued <= 1'b0;
+    end else begin
+      read_issued  <= read_issue;
+      write_issued <= write_issue;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       seed_read_channel <= '0;
       seed_write_done   <= 1'b0;
     end else begin
-      seed_men        <= read_issue || write_issue;
-      seed_wen        <= write_issue;
-      seed_ren        <= read_issue;
-      seed_addr       <= read_issue ? seed_offset : seed_write_address;
-      seed_write_done <= seed_wen;
+      seed_write_done <= write_issued;
       if (read_issue) begin
         seed_read_channel <= seed_channel;
       end
@@ -482,7 +505,7 @@ module sequencer (
       beat_high         <= 1'b0;
       beat_channel      <= '0;
     end else begin
-      read_pending      <= seed_ren;
+      read_pending      <= read_issued;
       bist_read_pending <= seed_bist_read;
       beat_low          <= read_pending;
       beat_high         <= beat_low;
