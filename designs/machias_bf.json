@@ -86,7 +86,8 @@
   "model": "model/machias_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "channel_group"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
