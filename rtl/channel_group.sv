@@ -353,13 +353,20 @@ module channel_group #(
   // Tie the scan outputs until the chains are stitched
   assign scan_out = '0;
 
-  // Check the port-to-port latency of every pixel
+  // Check the port-to-port latency of every pixel, once reset has been
+  // seen, because with a random start the partition runs for a cycle before
+  // its registered reset acts
+  logic latency_armed = 1'b0;
+
   always_ff @(posedge clk_core or negedge rst_int_n) begin
     if (!rst_int_n) begin
-      latency_pipe <= '0;
+      latency_pipe  <= '0;
+      latency_armed <= 1'b1;
     end else begin
       latency_pipe <= {latency_pipe[9:0], beam_pixel};
-      assert (sum_valid == latency_pipe[10]);
+      if (latency_armed) begin
+        assert (sum_valid == latency_pipe[10]);
+      end
     end
   end
 

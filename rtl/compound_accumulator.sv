@@ -618,9 +618,15 @@ module compound_accumulator (
     end
   end
 
+  // Check nothing until reset has been seen. With a random start the
+  // design runs for a cycle before its reset acts, and the checks would
+  // judge that state.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       for (int bank = 0; bank < 2; bank++) begin
         if (write_pending && pending_bank == 1'(bank)) begin
           assert (!(reference_grant[bank] && reference_address == pending_address))

@@ -165,9 +165,15 @@ module frame_output (
   assign drain_idle = !draining && !waiting && in_flight == 3'd0 && stored == 3'd0 && !frame_valid;
 
   // Check the drain bookkeeping
+  // Check nothing until reset has been seen. With a random start the
+  // design runs for a cycle before its reset acts, and the checks would
+  // judge that state.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       if (frame_closed) begin
         assert (!waiting)
           else $error("frame_output: a third frame closed while two wait to drain");

@@ -86,9 +86,15 @@ module line_buffer (
   assign empty = (fill == 6'd0);
 
   // Never overwrite a pixel that is still held
+  // Check nothing until reset has been seen. With a random start the
+  // design runs for a cycle before its reset acts, and the checks would
+  // judge that state.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       if (write_valid) begin
         assert (fill < 6'd48 || release_segment)
           else $error("line_buffer: overflow, %0d pixels held", fill);

@@ -522,9 +522,13 @@ module machias_bf (
     end
   end
 
-  // Check that the four partitions stay in step
-  always @(posedge clk_core) begin
-    if (group_rst_n && !test_mode) begin
+  // Check that the four partitions stay in step, once reset has been seen
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed && group_rst_n && !test_mode) begin
       assert (sum_valid == 4'b0000 || sum_valid == 4'b1111)
         else $error("partial sums out of step: sum_valid %b", sum_valid);
       assert (sum_valid[0] == launch_history[10])

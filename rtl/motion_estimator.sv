@@ -451,9 +451,15 @@ module motion_estimator (
 
   assign word_needed = 13'({pixel_line, 5'd0}) + 13'(window_position[6:2]);
 
+  // Check nothing until reset has been seen. With a random start the
+  // design runs for a cycle before its reset acts, and the checks would
+  // judge that state.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       if (shift_valid) begin
         assert (latency_running && latency <= 5'(LATENCY_LIMIT))
           else $error("motion_estimator: shift %0d cycles after the last pixel", latency);

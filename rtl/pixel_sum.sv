@@ -161,9 +161,15 @@ module pixel_sum (
   assign busy = capture_valid | pair_valid | total_valid | rounded_valid | pixel_valid;
 
   // Partitions deliver in lockstep
+  // Check nothing until reset has been seen. With a random start the
+  // design runs for a cycle before its reset acts, and the checks would
+  // judge that state.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      checks_armed <= 1'b1;
+    end else if (checks_armed) begin
       assert (sum_valid == 4'b0000 || sum_valid == 4'b1111)
         else $error("pixel_sum: partial sums out of step (%b)", sum_valid);
     end

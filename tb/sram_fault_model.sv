@@ -31,11 +31,38 @@ module sram_fault_model #(
   int fault_bit = 0;
   int fault_value = 0;
 
-  function automatic bit contains(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+  function automatic int locate(input string text, input string part, input int from);
+    for (int i = from; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return i;
     end
-    return 1'b0;
+    return -1;
+  endfunction
+
+  // Match the target's names in order, each followed by a dot. A flattened
+  // netlist names an instance by its escaped path (u_u_mem1.u_macro), so a
+  // name may carry a prefix there.
+  function automatic bit path_matches(input string text, input string target);
+    string plain;
+    string component;
+    int position;
+    plain = "";
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] != "\\" && text[i] != " ") plain = {plain, text.substr(i, i)};
+    end
+    plain = {plain, "."};
+    position = 0;
+    component = "";
+    for (int i = 0; i <= target.len(); i++) begin
+      if (i == target.len() || target[i] == ".") begin
+        position = locate(plain, {component, "."}, position);
+        if (position < 0) return 1'b0;
+        position = position + component.len() + 1;
+        component = "";
+      end else begin
+        component = {component, target.substr(i, i)};
+      end
+    end
+    return 1'b1;
   endfunction
 
   string target;
@@ -44,7 +71,7 @@ module sram_fault_model #(
   initial begin
     path = $sformatf("%m");
     if ($value$plusargs("fault=%s", target)) begin
-      fault_here = contains(path, {".", target, "."});
+      fault_here = path_matches(path, target);
     end
     void'($value$plusargs("fault_address=%d", fault_address));
     void'($value$plusargs("fault_bit=%d", fault_bit));
