@@ -16,7 +16,7 @@ Running the flow
 Each level is built by its own targets. A stage is redone when the content of
 its inputs changed (RTL, constraints, flow settings or hooks), and the flow
 restarts from that stage. Results land under ``build/flow/LEVEL/``, and every
-run uses 8 threads, so a rerun gives the same database.
+run uses 6 threads, so a rerun gives the same database.
 
 ================================ ===============================================
 Target                           Result
@@ -24,9 +24,18 @@ Target                           Result
 ``make synth-channel_group``     synthesized partition, ``1_synth.odb``
 ``make place-channel_group``     floorplan, grid, scan, placement, ``3_place.odb``
 ``make abstract-channel_group``  placed partition's LEF and Liberty views
+``make cts-channel_group``       clock tree and memory clock branch, ``4_cts.odb``
+``make grt-channel_group``       global route with repair, ``5_1_grt.odb``
+``make route-channel_group``     detailed route and fill cells, ``5_route.odb``
+``make finish-channel_group``    ``6_final.odb``, ``6_final.gds``, netlist, SPEF
+``make views-channel_group``     routed partition's views for the top
 ``make cells-LEVEL``             cell count and area of the synthesized level
 ``make synth-machias_bf``        synthesized top, on the partition's views
 ``make place-machias_bf``        placed top, ``3_place.odb``
+``make cts-machias_bf``           top clock tree and repair, ``4_cts.odb``
+``make route-machias_bf``         top global and detailed routing, ``5_route.odb``
+``make final-machias_bf``         top fill, ``6_final.odb`` and GDS
+``make signoff-machias_bf``       sign-off run of the routed top
 ``make check-floorplan``         floorplan and scan targets of the placed levels
 ``make memory-paths``            memory path report of the placed partition
 ================================ ===============================================
@@ -52,26 +61,28 @@ utilization, where utilization counts standard cells and macros over the core.
 =============================== ===================
 Item                            Value
 =============================== ===================
-Standard cells                  20,970 (328,296 um2)
+Delay generators                8
+Standard cells                  17,702 (296,771 um2)
 Flops                           3,606
-Logic cells, without buffers    14,212
+Logic cells, without buffers    10,624
 Channel memories                4 x 150,102 um2
-Content                         928,706 um2
-Core at 52%                     1,785,973 um2
-Core                            1,270.08 x 1,394.82 um
-Die                             1,280.00 x 1,402.38 um
+Content                         897,179 um2
+Core at 52%                     1,725,344 um2
+Core                            1,270.08 x 1,357.02 um
+Die                             1,280.00 x 1,364.58 um
 =============================== ===================
 
 The width is fixed by the top. Four partitions and three 40 um channels make a
 row of 4 x 1,280 + 3 x 40 = 5,240 um, which must fit the top's core width
 (5,665.92 um, see below). The height then follows from the area, rounded to
-whole rows of 3.78 um. The core is inset by 4.8 um on the sides and 3.78 um at
+whole rows of 3.78 um (359 rows). The core is inset by 4.8 um on the sides and 3.78 um at
 top and bottom, which leaves room for the pins and no ring, because the
 partition's supply pins are its TopMetal1 straps.
 
 The floorplan check measures the utilization of the synthesized netlist over
 the placed core and allows 1.5 points either way. If the RTL grows past that,
-derive the outline again from this table.
+derive the outline again from this table. The RTL's later timing fixes give
+17,971 cells (298,298 um2), which is 52.14% of this core.
 
 Memory column
 ~~~~~~~~~~~~~
@@ -85,16 +96,17 @@ south the column holds:
 Memory   Orientation  Pins face                Lower edge (um)
 ======== ============ ======================== ===============
 M0       MX           north, into channel A    3.78
-M1       R0           south, into channel A    508.86
-M2       MX           north, into channel B    700.20
-M3       R0           south, into channel B    1,207.26
+M1       R0           south, into channel A    486.18
+M2       MX           north, into channel B    681.30
+M3       R0           south, into channel B    1,169.46
 ======== ============ ======================== ===============
 
-M1 and M2 stand back to back. The backs of M0 and M3 lie on the partition's
-south and north edges. ``flow/channel_group/macros.tcl`` finds the instances
+M1 and M2 stand back to back, one row (3.78 um) apart, because abutted their
+Metal2 and n-well shapes at the shared edge break the kit's M2.b and NW.b1
+rules. The backs of M0 and M3 lie on the partition's south and north edges. ``flow/channel_group/macros.tcl`` finds the instances
 of ``RM_IHPSG13_1P_512x64_c2_bm_bist``, orders them by the index in
 ``u_memN``, and splits the height left by the macros between the two channels
-in whole rows (313.74 um for channel A, 315.72 um for channel B).
+in whole rows (291.06 um for channel A, 296.82 um for channel B).
 
 A channel must hold at least its two memories' own registers. Each memory has
 9 address, 64 write data and 3 enable flops and 64 read data capture flops,
@@ -123,6 +135,16 @@ x = 805.28 um to x = 1,264.88 um:
 Pins are Metal4, 0.3 um wide, spread evenly and snapped to the 0.48 um track
 grid, and fixed so that later pin placement leaves them alone.
 
+The capture unit's registers must stay in the east column. Each receive beat
+is written to memories in both channels, and Metal2 and Metal4 are blocked
+over the memories, so a capture register placed in one channel reaches the
+other channel only the long way round. Left to the placer, 19 such nets
+overflowed global routing over M1 and M2. After global placement,
+``flow/common/east_cells.tcl`` moves every capture cell (``EAST_CELLS``)
+that lies west of the memory column's edge to that edge, and detailed
+placement legalizes them. A placement region would not serve, because
+detailed placement keeps all other cells out of every region.
+
 Memory paths
 ~~~~~~~~~~~~
 
@@ -149,7 +171,11 @@ Top floorplan
 -------------
 
 The die is a 2:1 rectangle from 50% utilization, counting each partition by
-its outline.
+its outline. It was fixed from the partition outline of 1,280 x 1,402.38 um.
+With eight delay generators the partition is 1,280 x 1,364.58 um, so the
+top's utilization is 48.8%, inside the floorplan check's 1.5 points. The
+floorplan script places every macro from the sizes in its LEF, so a new
+partition outline needs no edit there.
 
 =============================== ===================
 Item                            Value
@@ -166,7 +192,13 @@ Die                             5,685.12 x 2,842.56 um
 
 The four partitions stand in a row on the south edge in index order, each
 right above its receive stream, with 40 um channels between them. The row is
-5,240 um wide and centred, so ``u_group0`` starts at x = 222.72 um. The
+5,240 um wide and centred, so ``u_group0`` starts at x = 222.72 um. It stands
+22.68 um (six rows) above the core's lower edge, which leaves four rows of
+cells under each partition past the 6 um macro halo. Every receive port needs
+a buffer of its own, and the 11 um margin below the core has no rows, so with
+the partitions on the core edge the 130 port buffers of each partition were
+placed in the channels, and their nets would have run sideways through the
+margin, which has about 54 horizontal tracks. The
 compound banks and the seed memory stand along the north edge near the centre
 (bank 0, seed memory, bank 1 from west to east, 40 um apart), all in R0 with
 their pins facing south towards the top logic. The top logic fills the band
@@ -179,9 +211,12 @@ placement blockage and routing obstructions on every layer below TopMetal2,
 so that neither cells nor wires nor the grid's TopMetal1 enter it.
 
 The receive pins stand on the south edge right under the matching partition
-pins, so each receive stream crosses only the 11 um core margin. All other
-pins stand on the north edge in the order of the interface table, spread over
-the spans west and east of the memories (``flow/machias_bf/floorplan.tcl``).
+pins, so each receive stream runs straight up through its port buffer. All
+other pins stand on the north edge in the order of the interface table,
+spread over the spans west and east of the memories
+(``flow/machias_bf/floorplan.tcl``). ``clk_core`` alone stands in the gap
+just west of bank 0, near the centre of the die, which shortens the tree and
+the memories' clock feeds.
 
 Clocking and modes
 ------------------
@@ -215,6 +250,152 @@ Clock gates are the instantiated ``sg13g2_slgcp_1`` cells of the
 ``clock_gate`` wrapper. The kit lists them as dont-use, which keeps synthesis
 and repair from adding or resizing them, and every instantiated gate stays in
 the netlist (70 in the partition, 84 at the top).
+
+Partition clock tree
+--------------------
+
+The tree is built in three steps, all in the clock tree stage:
+
+1. ``flow/common/macro_clock_detach.tcl`` takes every memory clock pin
+   (``A_CLK`` and ``A_BIST_CLK``) off ``clk_core`` before the tree is built,
+   so that the tree builder balances the registers and clock gates alone.
+2. The tree builder runs with leaf clusters of at most 8 sinks and buffers
+   100 um apart, because the kit's fanout limit of 8 binds the tree too.
+3. ``flow/common/macro_clock.tcl`` hangs each memory on a chain of its own.
+   The chain starts at the clock pin, runs down the west edge of the east
+   column and along the memory's channel, with an ``sg13g2_buf_16`` every
+   250 um or less, and ends in front of the memory's clock pins. The script
+   then measures, at the slow corner, the memory's clock against the
+   earliest clock of the flops that drive its inputs. It adds
+   ``sg13g2_buf_2`` stages at the chain's head until the memory is clocked
+   1.0 ns (``MACRO_CLOCK_LEAD``) to 1.2 ns before that flop. If a chain is
+   too slow, it delays the register tree's root by a buffer instead.
+
+Clocking the memory early clears its input hold of 0.7 to 1.05 ns at the
+slow corner without a cell on the memory nets, and it adds the same margin
+to the read path. The input setup (at most 0.85 ns) still leaves over 5 ns. The tree
+builder ignores ``set_clock_latency`` on pins, which is why the chains are
+built and tuned by script. At the fast corner the advance shrinks with the
+delays, to about half, which still clears the fast hold of about 0.4 ns.
+
+After the chains, ``flow/common/post_cts.tcl`` sets ``::clock_tree_built``,
+sources the functional SDC again (``FLOW_SDC``), so that the port budgets
+count from the registers' mean clock arrival, and repairs setup and hold at
+both corners (margins 0.05 ns and 0.1 ns), then legalizes. The flow's own
+repair after the tree is off (``SKIP_CTS_REPAIR_TIMING``).
+
+The chains as built, from the clock tree stage's log (placement
+parasitics). The register tree's root took one buffer of delay, and every
+lead is counted from the earliest flop that drives the memory:
+
+======== ====== ==== ========= ========= ========= =========
+Memory   Stages Pads Clock,    Earliest  Lead,     Lead,
+                     slow      flop,     slow      fast
+                               slow
+======== ====== ==== ========= ========= ========= =========
+u_mem0   7      0    0.983 ns  2.037 ns  1.054 ns  0.451 ns
+u_mem1   6      0    0.846 ns  2.006 ns  1.160 ns  0.538 ns
+u_mem2   4      2    0.836 ns  2.014 ns  1.177 ns  0.540 ns
+u_mem3   3      3    0.813 ns  1.916 ns  1.103 ns  0.525 ns
+======== ====== ==== ========= ========= ========= =========
+
+The flops counted include the shared BIST command registers, which drive
+the ``A_BIST_*`` pins of all four memories.
+
+Routing and views
+-----------------
+
+Signals route on Metal2 to Metal5. Global routing repairs slews with a 50%
+margin, because the antenna repair that follows adds diodes to the nets, and
+capacitance with 20%, then setup and hold at both corners. Filler cells
+without decap (``sg13g2_fill_1``, ``sg13g2_fill_2``) go in before the GDS.
+
+``make views-channel_group`` writes the routed partition's views for the top
+to ``build/flow/channel_group/views/``:
+
+=============================== ==============================================
+File                            Content
+=============================== ==============================================
+``channel_group.lef``           abstract, pins and obstructions
+``channel_group_slow.lib``      timing model at the slow corner
+``channel_group_typ.lib``       timing model at the typical corner
+``channel_group_fast.lib``      timing model at the fast corner
+``6_final.v``                   final netlist
+``6_final.gds``                 layout
+``channel_group_routed.sdc``    constraints as the flow last wrote them
+=============================== ==============================================
+
+Each timing model is written in an openroad session with only that corner's
+Liberty loaded, from the functional SDC without its driving cells, with the
+flow's extracted parasitics (one set for all three corners). The top's own
+antenna protection at the partition's pins is its job, since the abstract
+carries no antenna values.
+
+Top clock tree
+--------------
+
+The top's tree must meet three aims at once. The top memories must see their
+clock well before the flops on their address, data and enable pins, because
+their input hold (0.7 to 1.05 ns at the slow corner) exceeds a flop's
+clock-to-output and the memory nets take no buffer. Each partition's clock
+pin must lead the top's flops by the partition's own insertion delay, so
+that the flops on both sides of its ports are balanced. And the flops behind
+the 84 clock gates must meet the free flops. The flow does this in three
+steps around the tree builder:
+
+1. ``flow/machias_bf/clock_prepare.tcl`` takes the clock pins of the three
+   memories and the four partitions off ``clk_core`` before the tree is built.
+2. The tree builder builds the register tree with buffers 300 um apart and
+   leaves of at most 8 sinks, the kit's fanout limit. With buffers every
+   100 um the top's tree was 29 stages and 8 ns deep at the slow corner.
+3. ``flow/machias_bf/clock_finish.tcl`` then works at the slow corner with
+   placement parasitics. It puts delay cells ahead of the free leaves until
+   their flops meet the mean of the gated ones, and gives each partition and
+   each memory a chain of ``sg13g2_buf_16`` from the clock port, 250 um apart,
+   with delay cells at its head until the pin meets its target. The target of
+   a partition is the mean arrival of the top's flops less the insertion
+   delay that its timing view gives (``max_clock_tree_path``), and that of a
+   memory is the arrival of the earliest flop on its inputs less
+   ``MEMORY_CLOCK_LEAD`` (1.3 ns). The lead covers the memory's hold of up
+   to 1.05 ns and the 5% derates on a feed that shares no clock path with
+   the tree, less a flop's clock-to-output. The chain to ``u_group3`` is
+   5 mm long, so the hook first delays the register tree at its root until
+   every partition's target lies beyond its chain.
+
+After that the hook reads the SDC again with the tree built, so the port
+budgets follow the tree, and repairs setup and hold at both corners.
+
+Because the memory pins and the partitions leave the tree, you can check the
+result in the hook's own lines in the flow's log (``4_1_cts.log``), for
+example::
+
+  Partition u_group3: clock pin 3.857 ns for 3.929 ns, 20 buffers, 1 delay cells
+  Memory u_compound/u_accumulator/u_bank0/u_macro: 129 flops from 4.990 ns, clock pin 3.673 ns, 3 buffers, 5 delay cells
+
+The flow's functional SDC leaves ``test_mode`` and ``scan_en`` free, so that
+repair sees the shift paths. At the top both are bounded there by one shift
+period (40 ns), which is how sign-off's shift mode times them. A core-clock
+budget gave them paths that no repair can meet, such as ``test_mode``
+through the reset bypass to ``ahb_hreadyout`` (-6.4 ns), and ``scan_en``
+into the partitions, whose placed views ask up to 5.6 ns of setup there.
+
+Top routing and finishing
+-------------------------
+
+Signals route on Metal2 to TopMetal1, and the keep-out's obstructions keep
+them, like the cells, out of it up to TopMetal1. The partition's abstract
+carries no antenna values, so the router's antenna repair can't see a long
+top wire on a gate inside a partition, nor a top gate that only a higher
+metal joins to a partition's driver. Before global routing,
+``flow/machias_bf/partition_antennas.tcl`` therefore puts an
+``sg13g2_antennanp`` beside each partition input (just outside the
+partition's edge), beside each top gate that drives one, and beside each top
+gate that a partition drives, 1,906 diodes in all, then legalizes them.
+
+The fill has no decap cells, which break the kit's M1.b rule. The top's GDS
+merges the partition's routed GDS from ``build/flow/channel_group/views``
+once it exists. Until then ``make final-machias_bf`` leaves the partition's
+cell empty, and the top's DRC and LVS can't be judged.
 
 Port budgets
 ------------
@@ -282,9 +463,21 @@ across the macro. VDD! covers only the 38.8 um periphery band at the pin
 edge, and VDDARRAY! the array above it. Horizontal Metal5 straps 2.2 um wide
 at a pitch of 18.9 um therefore cross the macros, so that at least one VDD
 strap lands on the periphery band in either orientation, and they join the
-TopMetal1 straps above. Horizontal Metal5 over the logic would block the
-stacked vias from the rails (the grid generator could not connect the rails,
-PDN-0179), so Metal5 stays over the memories.
+TopMetal1 straps above.
+
+The statement of work puts the partition's grid on Metal5 and TopMetal1, and
+here Metal5 stays over the memories. Horizontal Metal5 straps over the logic
+run parallel to the Metal1 rails, so they connect only the rails right under
+them, and every other rail still needs its stacked via up to TopMetal1
+through the Metal5 level. Straps at a pitch of 75.6 um, each centred on a
+rail of its own net (offset 2.68 um, 31.82 um between the VDD and VSS
+straps), so that no stack of the other net falls under them, were tried on
+the floorplan. The grid generator still reported an unconnected Metal1
+channel 15.56 um high around every strap (PDN-0178) and stopped with
+PDN-0179, as the first grid with Metal5 over the logic had done. The
+working grid was therefore kept. Its Metal5 straps cross every memory's
+Metal4 supply pins, as the statement of work asks, and the logic's rails
+reach TopMetal1 directly.
 
 The top adds horizontal TopMetal2 straps 4.0 um wide at 75.6 um pitch, the
 chip's power, which carry its supply pins. Its own TopMetal1 straps and the
@@ -373,12 +566,12 @@ abstract and are estimates, and they leave out paths inside the partitions.
 =========================== =================== ===================
 Figure                      channel_group       machias_bf
 =========================== =================== ===================
-Utilization (synthesized)   52.42%              50.03%
-Setup WNS                   -0.22 ns            -0.06 ns
+Utilization (synthesized)   52.42%              48.8%
+Setup WNS                   -0.22 ns            -0.09 ns
 Setup TNS                   -1.00 ns            -0.28 ns
 Worst SRAM setup slack      0.98 ns             0.97 ns
-Scan chains (flops)         6 x 601             9 x 548 to 554, 1 x 104
-Flow run, 8 threads         3 min               9 min after the partition
+Scan chains (flops)         6 x 601             9 x 553 to 557, 1 x 104
+Flow run                    3 min, 8 threads    6 min, 4 threads
 =========================== =================== ===================
 
 The partition's worst setup paths start at ``u_capture/cap_start_q``: a
@@ -394,7 +587,47 @@ input slew limit (up to 1.9 ns): each ``port_address`` flop drives a bank's
 A_ADDR and also logic 1 mm away, and the net must stay unbuffered. An address
 register of its own for each bank, loaded by nothing else, removes this.
 
-Not yet run: clock tree, routing, hold repair, and the flat timing of both
-levels. Sign-off's early run passes on the placed partition and on the
-synthesized top in all three modes once the sign-off configuration lists the
-three SDCs of each level and the port budgets above.
+The top's first routed run (``runs/machias_bf_route.rst``) reached GDS on
+the partition's placed views with no routing violations, 50% utilization
+after the tree and repair, and a setup WNS of -0.20 ns at the slow corner
+from sign-off's extraction. It misses hold on the top memories' inputs by
+up to 0.49 ns, because the memory clock feeds were tuned before routing, and
+these misses stand in the pending list with the rest.
+
+Not yet run: the flat timing of both levels. Sign-off's early run passes on
+the placed partition and on the synthesized top in all three modes once the
+sign-off configuration lists the three SDCs of each level and the port
+budgets above.
+
+Routed partition
+----------------
+
+These figures come from sign-off's run on the routed partition
+(``signoff run signoff/channel_group.toml``), with parasitics extracted by
+sign-off at each corner, 5% OCV and the port budgets above. The memory
+figures were measured on the same parasitics, one corner a session.
+
+=================================== ==========================================
+Figure                              channel_group
+=================================== ==========================================
+Die                                 1,280.00 x 1,364.58 um
+Utilization (placed cells, macros)  62.0%
+Setup WNS, func and mbist, slow     +0.347 ns
+Hold WNS, every mode, fast          +0.013 ns
+Hold WNS, every mode, slow          +0.117 ns (``u_mem0`` A_DIN)
+Memory input hold, fast             +0.067 ns (``u_mem0`` A_DIN)
+Memory clock lead, slow             0.96 to 1.16 ns before the earliest flop
+Memory clock lead, fast             0.43 to 0.50 ns
+Shift mode, setup and hold          +28.04 ns, +0.013 ns (fast)
+Clock skew, latency (mean)          0.35 ns, 2.02 ns
+Power on the workload, typical      23.95 mW (clock 9.85 mW)
+Static IR drop, worst net           1.27 mV, 0.11% of 1.2 V
+Global route overflow               0
+Router violations                   0
+Antenna violations                  0
+Flow run, 6 threads                 25 min from synthesis to the views
+=================================== ==========================================
+
+The advance at the slow corner is counted from the earliest flop that drives
+the memory's inputs. Against the mean of those flops it is 0.98 to 1.22 ns.
+

@@ -205,11 +205,18 @@ if {$level eq "machias_bf"} {
   if {[llength $row] != 4} {
     fail "found [llength $row] partitions, wanted 4"
   }
+  # Allow a strip of rows under the partitions for their receive port buffers
   set previous ""
+  set row_y ""
   foreach item $row {
     lassign [box_um [[lindex $item 1] getBBox]] x0 y0 x1 y1
-    if {abs($y0 - $cy0) > 0.5} {
-      fail "u_group[lindex $item 0] is not on the south edge of the core"
+    if {$row_y eq ""} {
+      set row_y $y0
+    }
+    if {$y0 < $cy0 - 0.001 || $y0 - $cy0 > 40.0} {
+      fail "u_group[lindex $item 0] stands [format %.2f [expr {$y0 - $cy0}]] um above the south edge of the core, wanted at most 40"
+    } elseif {abs($y0 - $row_y) > 0.001} {
+      fail "u_group[lindex $item 0] is not in one row with u_group[lindex [lindex $row 0] 0]"
     } elseif {$previous ne "" && ($x0 < $previous || $x0 - $previous > 40.001)} {
       fail "u_group[lindex $item 0] stands [format %.2f [expr {$x0 - $previous}]] um from its west neighbour"
     } else {

@@ -22,6 +22,15 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports test_mode]
   # Hold the scan flops and clock gates out of shift (scan_en 0)
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Bound test_mode to one shift period in the flow. It changes only between
+  # tests and is timed in the shift mode, and a core-clock budget would put
+  # it on impossible paths through the reset bypass to the AHB outputs.
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports test_mode]
+  # Bound scan_en to one shift period in the flow as well. It switches only
+  # around captures, and its paths into the partitions' scan flops are timed
+  # in the shift mode. Its hold checks stay.
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en]
 }
 
 # Drivers and loads

@@ -20,8 +20,8 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # Floorplan
-export DIE_AREA = 0 0 1280 1402.38
-export CORE_AREA = 4.8 3.78 1274.88 1398.6
+export DIE_AREA = 0 0 1280 1364.58
+export CORE_AREA = 4.8 3.78 1274.88 1360.8
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/fastroute.tcl
 export FOOTPRINT_TCL = $(FLOW_LEVEL)/pins.tcl
@@ -38,9 +38,27 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
+export EAST_CELLS = u_capture/*
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export SCAN_GROUPS = clk_core 0 6
 export SCAN_MAX_LENGTH = 700
-export HOLD_SLACK_MARGIN = 0.03
 # The placement optimizer moves cells out of the memory bands
 export ENABLE_DPO = 0
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree's leaves too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_COMMON)/macro_clock_detach.tcl
+export MACRO_CLOCK_LEAD = 1.0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Repair slews with room for the antenna diodes that come after
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -28,14 +28,18 @@ if {[llength $memories] != 4} {
 set memories [lsort -integer -index 0 $memories]
 set height [expr {[[[lindex $memories 0 1] getMaster] getHeight] / double($dbu)}]
 
+# Keep one row between M1 and M2. Abutted, their Metal2 and n-well shapes at
+# the shared edge broke M2.b and NW.b1 in the kit's deck.
+set row 3.78
+set gap $row
+
 # Split the height left over by the macros evenly between the two channels,
 # snapped to the row height
-set row 3.78
-set channel [expr {floor(($y1 - $y0 - 4 * $height) / 2 / $row) * $row}]
+set channel [expr {floor(($y1 - $y0 - 4 * $height - $gap) / 2 / $row) * $row}]
 set rows [list \
   0 $y0 MX \
   1 [expr {$y0 + $height + $channel}] R0 \
-  2 [expr {$y0 + 2 * $height + $channel}] MX \
+  2 [expr {$y0 + 2 * $height + $channel + $gap}] MX \
   3 [expr {$y1 - $height}] R0]
 
 foreach {index y orientation} $rows {

@@ -8,14 +8,25 @@ foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ABSTRACT_DATABASE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the routed level's parasitics, or estimate the placed level's
+set routed [info exists ::env(ABSTRACT_SPEF)]
+if {$routed} {
+  read_spef $::env(ABSTRACT_SPEF)
+  set ::clock_tree_built 1
+}
 
 # Leave the port drivers out, or each arc would carry the driving cell's
 # delay once more at the top
 set ::env(ABSTRACT_VIEW) 1
 set ::env(FLOW_SCAN_FREE) 1
 read_sdc $::env(ABSTRACT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 
 # The top counts the partition's clock latency itself
 set_clock_latency -source 0 [all_clocks]

@@ -2,13 +2,16 @@
 
 # Keep every memory's own cells in a band in front of its pins: the address,
 # write data and enable flops that drive it directly, the read data capture
-# flops and the tie cells of its constant pins. The nets at its pins are also
-# kept free of repair buffers, because no cell may sit between these flops and
-# the macro. Other cells are kept out of the bands by the placers.
+# flops and the tie cells of its constant pins, the BIST byte mask too. A
+# tie cell left outside the band was placed across the memories, and its
+# long wire broke the memory's 0.38 ns input slew limit. The nets at its
+# pins are also kept free of repair buffers, because no cell may sit between
+# these flops and the macro. Other cells are kept out of the bands by the
+# placers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(40.0 * $dbu)}]
-set memory_pins {^A_(ADDR|DIN|MEN|WEN|REN|DOUT|BM|DLY)(\[|$)}
+set memory_pins {^A_(ADDR|DIN|MEN|WEN|REN|DOUT|BM|DLY|BIST_BM)(\[|$)}
 
 foreach memory [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$memory getMaster] getName]]} {

@@ -6,8 +6,12 @@ SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 include $(dir $(DESIGN_CONFIG))/../common/kit.mk
 FLOW_LEVEL = $(PROJECT_DIR)/flow/machias_bf
 
-# Placed partition views, one timing view per corner
-PARTITION_VIEWS = $(PROJECT_DIR)/build/flow/channel_group/abstract
+# Partition views, one timing view per corner: the routed ones once they
+# exist, else the placed abstract. The ports for synthesis come from the
+# abstract either way.
+ROUTED_VIEWS = $(PROJECT_DIR)/build/flow/channel_group/views
+PLACED_VIEWS = $(PROJECT_DIR)/build/flow/channel_group/abstract
+PARTITION_VIEWS = $(if $(wildcard $(ROUTED_VIEWS)/channel_group_fast.lib),$(ROUTED_VIEWS),$(PLACED_VIEWS))
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/channel_group.lef
 export ADDITIONAL_LIBS += $(PARTITION_VIEWS)/channel_group_slow.lib
 export SLOW_LIB_FILES += $(PARTITION_VIEWS)/channel_group_slow.lib
@@ -21,7 +25,7 @@ export SYNTH_HDL_FRONTEND = slang
 PARTITION_UNITS = channel_group capture_unit seed_buffer delay_generator read_scheduler \
   channel_sum bist_compare
 export VERILOG_FILES = $(filter-out $(foreach unit,$(PARTITION_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv), \
-  $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) $(PARTITION_VIEWS)/channel_group_ports.v
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) $(PLACED_VIEWS)/channel_group_ports.v
 export SDC_FILE = $(PROJECT_DIR)/sdc/machias_bf_func.sdc
 # Leave scan_en and test_mode free in the func SDC, so repair sees shift paths
 export FLOW_SCAN_FREE = 1
@@ -54,6 +58,32 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 export SCAN_GROUPS = clk_core 24 9 clk_fabric 33 1
 export SCAN_MAX_LENGTH = 700
-export HOLD_SLACK_MARGIN = 0.03
 # The placement optimizer moves cells out of the memory bands
 export ENABLE_DPO = 0
+
+# Clock tree
+# The kit's fanout limit of 8 binds the leaves too. Buffers every 100 um
+# gave a tree 29 stages deep and 8 ns long at the slow corner, so they stand
+# 300 um apart. The macros' clock pins are off the tree (clock_prepare.tcl),
+# so it needs no insertion delays of its own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 -distance_between_buffers 300 -no_insertion_delay
+export PRE_CTS_TCL = $(FLOW_LEVEL)/clock_prepare.tcl
+export POST_CTS_TCL = $(FLOW_LEVEL)/clock_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(PROJECT_DIR)/sdc/machias_bf_func.sdc
+# The memories' hold at the slow corner is 0.73 to 1.05 ns, and their feed
+# shares no clock path with the tree, so 5% derates on about 4.7 ns of each
+# side take another 0.47 ns. A flop's clock-to-output gives back 0.34 ns.
+export MEMORY_CLOCK_LEAD = 1.3
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/partition_antennas.tcl
+
+# Finishing
+# No decap in the fill, it breaks the kit's M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS += $(wildcard $(ROUTED_VIEWS)/channel_group.gds)

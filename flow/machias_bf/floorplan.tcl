@@ -44,12 +44,20 @@ set gap 40.0
 set width [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($dbu)}]
 set row [expr {4 * $width + 3 * $gap}]
 set left [snap [expr {($x0 + $x1 - $row) / 2}] $pitch]
+
+# Raise the row by four cell rows past the macro halo. The receive port
+# buffers need rows under their partition pins, because the 11 um margin
+# below the core has no rows and too few tracks to carry 130 nets a
+# partition sideways into the channels.
+set row_height 3.78
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set bottom [expr {$y0 + ceil((4 * $row_height + $halo_y) / $row_height) * $row_height}]
 set index 0
 foreach inst $partitions {
   set x [expr {$left + $index * ($width + $gap)}]
-  place_macro -macro_name [$inst getName] -location [list $x $y0] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation R0
   $inst setPlacementStatus FIRM
-  puts "Partition [$inst getName] at ($x, $y0)"
+  puts "Partition [$inst getName] at ($x, $bottom)"
   incr index
 }
 
@@ -139,7 +147,7 @@ foreach inst $partitions {
 # Every other pin on the north edge, in the order of the interface table,
 # split between the spans west and east of the memories
 set north_order {
-  clk_core rst_core_n clk_fabric rst_fabric_n
+  rst_core_n clk_fabric rst_fabric_n
   tx_valid tx_angle tx_first tx_last
   frame_valid frame_data frame_last frame_ready
   ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hwdata ahb_hready
@@ -163,6 +171,11 @@ for {set i 0} {$i < [llength $pins]} {incr i} {
   fix_pin [lindex $pins $i] [snap $x $pitch] $y
   incr placed
 }
+
+# Put clk_core in the gap west of the memories, near the centre of the die,
+# so that the tree and the memories' early clock start close to their sinks
+fix_pin [port_bits $block clk_core] [snap [expr {$memory_west - $margin / 2}] $pitch] $y
+incr placed
 
 set total [llength [$block getBTerms]]
 if {$placed != $total} {
