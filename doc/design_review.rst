@@ -42,23 +42,23 @@ Plan review
      - serious
      - An angle is busy until its last partition read. Events meanwhile set
        ``STATUS.overrun``.
-     - ``errors``: an event during a drain stall.
+     - ``frames``: an event while an angle waits for a stalled drain.
    * - R4
      - With the DMA stalling, the first angle of the next frame waited for
        the whole drain and missed 16,600 cycles.
      - serious
      - The first angle forms during the drain and waits only at lines that
        the drain has not yet read.
-     - ``drain``: reduced ``frame_ready`` duty with ``angle_cycles``
-       measured, and a long stall with no word lost.
+     - ``frames``: ``frame_ready`` at 1/8 duty with ``angle_cycles``
+       measured, and held low for about 4,500 cycles with no word lost.
    * - R5
      - A stopped or skewed receive stream hung capture, or shifted channels
        against each other.
      - serious
      - Capture lasts a fixed 1,540 cycles. Missing samples read as zero, and
        misplaced beats or disagreeing streams set the capture error.
-     - ``errors``: a stream that stops, one that starts mid-pair, a
-       one-cycle skew.
+     - ``capture_errors``: a stream that stops, one that starts mid-pair, a
+       one-cycle skew, a dropped second beat.
    * - R6
      - An AHB access in flight when the core reset asserted held
        ``ahb_hreadyout`` low for the whole reset.
@@ -82,16 +82,16 @@ Plan review
      - minor
      - The low half is staged and the seed is written whole with the high
        half.
-     - ``seeds``: seed writes during an angle, each line matching the old or
-       the new seed set.
+     - ``seed_change``: a seed written during forming, each line matching
+       the old or the new seed set.
    * - R10
      - A capture write could follow the last March read at a memory within
        its guard cycle.
      - minor
      - Enables held low for two cycles at each memory around every change of
        the BIST enable, done after the pipelines empty.
-     - ``mbist`` and ``errors``: a transmit event in the first cycle after
-       MBIST done.
+     - ``mbist``: enables checked at every memory's pins, and a transmit
+       event offered in every cycle until one is accepted after done.
    * - R11
      - A transmit event just after reset release reached partitions still in
        reset.
@@ -103,7 +103,8 @@ Plan review
        cycle.
      - minor
      - One arbiter, transmit event first, a refused start sets a status bit.
-     - ``errors``: both in one cycle, and a start while busy.
+     - ``arbiter``: an event swept over 48 cycles against a start;
+       ``mbist``: a start while MBIST runs.
    * - R13
      - The SRAM input hold (0.7 to 1.05 ns at the slow corner) was not
        budgeted.
@@ -155,14 +156,15 @@ Second review
      - A frame closes when its ``tx_last`` event is accepted. The next
        accepted event is always a first angle, and ``tx_first`` during a
        drain does not set ``frame_discarded``.
-     - ``frames``: events with and without ``tx_first`` during a drain.
+     - ``frames`` and ``seed_change``: ``tx_first`` into a closed, draining
+       frame, and an event without ``tx_first`` after a closed frame.
    * - S2
      - MBIST could start while a finished frame drained, or before the last
        compound write, and overwrite the frame.
      - serious
      - A start is accepted only with no angle busy, the compound pipeline
        empty, and no frame draining or waiting to drain.
-     - ``errors``: a start during a drain is refused and the frame arrives
+     - ``frames``: a start during a drain is refused and the frame arrives
        intact.
    * - S3
      - An asynchronous core reset clears the seed memory's address flops
@@ -182,4 +184,5 @@ Second review
      - Address, direction and write data are held in flops without reset,
        changed only when a new request may be raised. The minimum fabric
        reset lets the core finish.
-     - ``reset_min``: fabric reset in each cycle of a write, then read-back.
+     - ``reset_min``: fabric reset in each cycle of a write; the entry
+       holds its old or new value and no other entry changes.
