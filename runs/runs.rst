@@ -118,3 +118,25 @@ it has one, is the file named in the last column.
      - router 0, KLayout not run
      - 684,690 um2 cells, 50%
      - ``machias_bf_route.rst``
+   * - route-3
+     - ``d141be2``
+     - channel_group
+     - GDS and full sign-off, SIGNOFF PASS
+     - +0.221
+     - 0
+     - +0.005 (fast)
+     - 0
+     - 0 (router and kit deck)
+     - 466,615 um2 cells, 61.9%
+     - ``channel_group_signoff.rst``
+   * - signoff-1
+     - ``d141be2``
+     - machias_bf
+     - sign-off without function and decks, on the route-1 top
+     - -0.199 (estimate)
+     - -4.03
+     - -0.493
+     - 0
+     - not run
+     - 684,690 um2 cells, 50.2%
+     - ``machias_bf_route.rst``

@@ -1,0 +1,15 @@
+name,figure,value
+channel_group,bench_angle_cycles,16444
+channel_group,bench_mbist_cycles,5147
+channel_group,cell_area_um2,466615
+channel_group,core_area_um2,1.72352e+06
+channel_group,die_area_um2,1.74666e+06
+channel_group,excepted_endpoints,0
+channel_group,exceptions,7
+channel_group,hold_slack_ns,0.005271
+channel_group,period_ns,8.333
+channel_group,power_mw,23.9309
+channel_group,setup_slack_ns,0.220835
+channel_group,synth_cells,17971
+channel_group,timed_endpoints,34758
+channel_group,wire_length_um,1.65683e+06
