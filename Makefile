@@ -51,25 +51,24 @@ finish-channel_group: route-channel_group
 views-channel_group: finish-channel_group
 	scripts/flow_stage.sh channel_group views
 
-# Top back end, from the placed top, on 4 threads
-TOP_FLOW = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/machias_bf/config.mk \
-  WORK_HOME=$(CURDIR)/build/flow/machias_bf NUM_CORES=4
-
-.PHONY: cts-machias_bf route-machias_bf final-machias_bf signoff-machias_bf
+# Top back end on the partition's routed views, on 8 threads
+.PHONY: cts-machias_bf grt-machias_bf route-machias_bf final-machias_bf signoff-machias_bf
+floorplan-machias_bf: views-channel_group
 
 cts-machias_bf: place-machias_bf
-	$(TOP_FLOW) cts
+	FLOW_THREADS=8 scripts/flow_stage.sh machias_bf cts
 
-route-machias_bf: cts-machias_bf
-	$(TOP_FLOW) route
+grt-machias_bf: cts-machias_bf
+	FLOW_THREADS=8 scripts/flow_stage.sh machias_bf grt
 
-# The partition's GDS is merged once it is routed, before that its cell stays empty
-KIT_EMPTY_CELLS = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+route-machias_bf: grt-machias_bf
+	FLOW_THREADS=8 scripts/flow_stage.sh machias_bf route
+
 final-machias_bf: route-machias_bf
-	$(TOP_FLOW) finish $(if $(wildcard build/flow/channel_group/views/channel_group.gds),,GDS_ALLOW_EMPTY='channel_group|$(KIT_EMPTY_CELLS)')
+	FLOW_THREADS=8 scripts/flow_stage.sh machias_bf finish
 
 signoff-machias_bf: final-machias_bf
-	signoff run signoff/machias_bf.toml -j 4 --out build/signoff/machias_bf
+	signoff run signoff/machias_bf.toml -j 8 --out build/signoff/machias_bf
 
 # Layout picture of the routed top for the documents
 .PHONY: picture-machias_bf
@@ -102,12 +101,10 @@ clock-report:
 utilization:
 	openroad -no_init -no_splash -exit scripts/utilization_report.tcl
 
-# Every level to GDS, its sign-off run and the project's own checks
-signoff: signoff-channel_group signoff-machias_bf
-	$(MAKE) flat-timing clock-report utilization memory-paths
-	$(MAKE) check-floorplan CHECK_LEVELS="channel_group machias_bf"
-	scripts/reset_x_check.sh
-	scripts/scan_shift_check.sh channel_group build/flow/channel_group/results/ihp-sg13g2/channel_group/base/6_final.odb
+# Every level to GDS, its sign-off run and the project's own checks, with a
+# line a step in build/signoff/summary.txt
+signoff:
+	scripts/signoff_all.sh
 
 # Continuous integration checks
 .PHONY: ci

@@ -74,7 +74,7 @@ Die                             1,280.00 x 1,364.58 um
 
 The width is fixed by the top. Four partitions and three 40 um channels make a
 row of 4 x 1,280 + 3 x 40 = 5,240 um, which must fit the top's core width
-(5,665.92 um, see below). The height then follows from the area, rounded to
+(5,605.44 um, see below). The height then follows from the area, rounded to
 whole rows of 3.78 um (359 rows). The core is inset by 4.8 um on the sides and 3.78 um at
 top and bottom, which leaves room for the pins and no ring, because the
 partition's supply pins are its TopMetal1 straps.
@@ -171,28 +171,33 @@ Top floorplan
 -------------
 
 The die is a 2:1 rectangle from 50% utilization, counting each partition by
-its outline. It was fixed from the partition outline of 1,280 x 1,402.38 um.
-With eight delay generators the partition is 1,280 x 1,364.58 um, so the
-top's utilization is 48.8%, inside the floorplan check's 1.5 points. The
-floorplan script places every macro from the sizes in its LEF, so a new
-partition outline needs no edit there.
+its outline, and was fixed at RTL freeze from the frozen netlist's first
+synthesis (``make cells-machias_bf``) and the partition outline above. The
+height is a whole number of 3.78 um rows whose double is a whole number of
+0.48 um sites, so the die is exactly 2:1. The core is inset by 9.6 um on the
+sides and 11.34 um (three rows) at top and bottom for the pins. The floorplan
+script places every macro from the sizes in its LEF, so it needs no edit when
+an outline changes.
 
 =============================== ===================
 Item                            Value
 =============================== ===================
-Top standard cells              28,292 (463,122 um2)
-Top flops                       5,087
-Partitions                      4 x 1,795,046 um2
+Top standard cells              28,556 (466,259 um2)
+Top flops                       5,103
+Partitions                      4 x 1,746,662 um2 (1,280 x 1,364.58 um)
 Compound banks, seed memory     2 x 150,102 + 50,489 um2
-Content                         7,994,003 um2
-Core at 50%                     15,988,006 um2
-Core                            5,665.92 x 2,819.88 um
-Die                             5,685.12 x 2,842.56 um
+Content                         7,803,602 um2
+Core at 50%                     15,607,204 um2
+Core                            5,605.44 x 2,789.64 um (49.90%)
+Die                             5,624.64 x 2,812.32 um (744 rows)
 =============================== ===================
+
+Before the freeze, the die was 5,685.12 x 2,842.56 um, fixed from an earlier
+partition outline of 1,280 x 1,402.38 um, which left the top at 48.8%.
 
 The four partitions stand in a row on the south edge in index order, each
 right above its receive stream, with 40 um channels between them. The row is
-5,240 um wide and centred, so ``u_group0`` starts at x = 222.72 um. It stands
+5,240 um wide and centred, so ``u_group0`` starts at x = 192.32 um. It stands
 22.68 um (six rows) above the core's lower edge, which leaves four rows of
 cells under each partition past the 6 um macro halo. Every receive port needs
 a buffer of its own, and the 11 um margin below the core has no rows, so with

@@ -21,10 +21,19 @@ foreach lib $::env(STA_LIBS) {
 read_db $::env(STA_DATABASE)
 read_sdc $::env(STA_SDC)
 source $::env(STA_RC)
+# A routed level has its clock tree and extracted parasitics; a placed one
+# ideal clocks and placement estimates
 if {$::env(STA_SPEF) ne ""} {
-  read_spef $::env(STA_SPEF)
+  if {[catch {read_spef $::env(STA_SPEF)} message]} {
+    puts "FAIL cannot read $::env(STA_SPEF): $message"
+    puts "memory paths: 0 passed, 1 failed"
+    exit 1
+  }
+  set_propagated_clock [all_clocks]
+  puts "memory paths: extracted parasitics from $::env(STA_SPEF), propagated clocks"
 } else {
   estimate_parasitics -placement
+  puts "memory paths: placement parasitics, ideal clocks (estimate)"
 }
 set block [ord::get_db_block]
 

@@ -1,5 +1,8 @@
 #!/bin/bash
-# Slow-corner timing session on a placed level
+# Slow-corner timing session on a placed or routed level
+#
+# STA_DATABASE names the level's database (3_place.odb by default) and
+# STA_SPEF its extracted parasitics, if routed.
 
 set -euo pipefail
 
@@ -22,7 +25,10 @@ for macro in $macros; do
   libs="$libs $sram/lib/${macro}_slow_1p08V_125C.lib"
 done
 if [ "$level" = machias_bf ]; then
-  libs="$libs $root/build/flow/channel_group/abstract/channel_group_slow.lib"
+  # The partition's routed view once it exists, else its placed abstract
+  views=$root/build/flow/channel_group/views
+  [ -f "$views/channel_group_slow.lib" ] || views=$root/build/flow/channel_group/abstract
+  libs="$libs $views/channel_group_slow.lib"
 fi
 export STA_LIBS=$libs
 export STA_RC=$platform/setRC.tcl

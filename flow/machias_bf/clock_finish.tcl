@@ -75,6 +75,107 @@ proc remove_head {inst source} {
   odb::dbNet_destroy $net
 }
 
+# Clock nets over the fanout limit and with far sinks
+# The tree builder's cluster size binds only the leaves: the root buffer of
+# each gated tree drove 16 to 32 leaf buffers in the first routed top. And
+# a leaf cluster took sinks up to 900 um from its buffer, which broke the
+# clock slew limit at the typical corner. Split such nets by location into
+# groups of at most eight, each behind a buffer of its own at the group's
+# centre, before the leaves are balanced.
+set ::clock_fanout_limit 8
+set ::clock_reach 250.0
+
+proc iterm_location {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc split_group {net group tag} {
+  set block [ord::get_db_block]
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $group {
+    lassign [iterm_location $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [llength $group]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $tag]
+  set child [odb::dbNet_create $block "${tag}_net"]
+  $child setSigType CLOCK
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $child
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $child
+  place_cell $buffer [expr {$sx / $n}] [expr {$sy / $n}]
+}
+
+set split_nets 0
+set split_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [iterm_location $driver] dx dy
+  set near {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    lassign [iterm_location $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $::clock_reach} {
+      lappend far [list $iterm $x $y]
+    } else {
+      lappend near [list $iterm $x $y]
+    }
+  }
+  set groups {}
+  # Far sinks in groups along x
+  set far [lsort -real -index 1 $far]
+  for {set i 0} {$i < [llength $far]} {incr i $::clock_fanout_limit} {
+    lappend groups [lmap item [lrange $far $i [expr {$i + $::clock_fanout_limit - 1}]] {lindex $item 0}]
+  }
+  # Near sinks in groups along x, once the net would stay over the limit
+  if {[llength $near] + [llength $groups] > $::clock_fanout_limit} {
+    set near [lsort -real -index 1 $near]
+    set count [expr {int(ceil([llength $near] / double($::clock_fanout_limit)))}]
+    set size [expr {int(ceil([llength $near] / double($count)))}]
+    for {set i 0} {$i < [llength $near]} {incr i $size} {
+      lappend groups [lmap item [lrange $near $i [expr {$i + $size - 1}]] {lindex $item 0}]
+    }
+  }
+  if {[llength $groups] == 0} {
+    continue
+  }
+  set tag [string map {/ _ . _ [ _ ] _} [[$driver getInst] getName]]
+  set index 0
+  foreach group $groups {
+    split_group $net $group "clock_split_${tag}_$index"
+    incr index
+    incr split_cells
+  }
+  incr split_nets
+}
+estimate_parasitics -placement
+puts "Clock nets split for fanout or reach: $split_nets, with $split_cells buffers"
+
 # Free leaves against gated ones
 # The tree builder hangs each clock gate on the tree like a flop and builds
 # the gated tree below it, so the flops behind a gate arrive 0.6 to 1.1 ns
@@ -156,9 +257,44 @@ foreach item $free {
 puts [format "Free leaves: %d of %d delayed by %d cells, free flops from %.3f to %.3f ns against gated %.3f ns" \
   $delayed [llength $free] $cells [mean [lmap item $free {lindex $item 1}]] [mean $after] $gated_mean]
 
-# Build a chain of buffers from the clock port to a macro's clock pins, and
-# return the chain's first input. The chain runs down from the port to the
-# height of the macro's clock pin, then along it, outside the macro's rows.
+# Build a chain of buffers from the clock port to a point, its first buffer
+# at the port and then one every feed_spacing, and return the chain's first
+# input with its count of buffers. The chain runs down from the port to the
+# point's height, then along it. The delay cells that a feed takes go ahead
+# of its first buffer, so that none of them drives a long wire.
+proc build_chain {tag tx ty sink_net} {
+  set block [ord::get_db_block]
+  set length [expr {abs($::port_y - $ty) + abs($::port_x - $tx)}]
+  set count [expr {max(1, int(ceil($length / $::feed_spacing)))}]
+  set net $::clock_root
+  for {set i 0} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / double($count)}]
+    if {$along <= abs($::port_y - $ty)} {
+      set x $::port_x
+      set y [expr {$::port_y - $along}]
+    } else {
+      set x [expr {$::port_x + ($tx > $::port_x ? 1 : -1) * ($along - abs($::port_y - $ty))}]
+      set y $ty
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "clock_feed_${tag}_$i"]
+    [$buffer findITerm A] connect $net
+    if {$i == $count} {
+      set net $sink_net
+    } else {
+      set net [odb::dbNet_create $block "clock_feed_${tag}_${i}_net"]
+      $net setSigType CLOCK
+    }
+    [$buffer findITerm X] connect $net
+    place_cell $buffer $x $y
+    if {$i == 0} {
+      set first [$buffer findITerm A]
+    }
+  }
+  return [list $first [expr {$count + 1}]]
+}
+
+# A feed to a macro's clock pins ends 12 um outside the macro's edge that
+# holds them
 proc build_feed {inst pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -171,33 +307,7 @@ proc build_feed {inst pins} {
   } else {
     set sy [expr {[$inst_box yMax] / double($dbu) + 12.0}]
   }
-  set length [expr {abs($::port_y - $sy) + abs($::port_x - $sx)}]
-  set count [expr {max(1, int(ceil($length / $::feed_spacing)))}]
-  set net $::clock_root
-  for {set i 1} {$i <= $count} {incr i} {
-    set along [expr {$length * $i / double($count)}]
-    if {$along <= abs($::port_y - $sy)} {
-      set x $::port_x
-      set y [expr {$::port_y - $along}]
-    } else {
-      set x [expr {$::port_x + ($sx > $::port_x ? 1 : -1) * ($along - abs($::port_y - $sy))}]
-      set y $sy
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "clock_feed_${tag}_$i"]
-    [$buffer findITerm A] connect $net
-    if {$i == $count} {
-      set net [[$inst findITerm [lindex $pins 0]] getNet]
-    } else {
-      set net [odb::dbNet_create $block "clock_feed_${tag}_${i}_net"]
-      $net setSigType CLOCK
-    }
-    [$buffer findITerm X] connect $net
-    place_cell $buffer $x $y
-    if {$i == 1} {
-      set first [$buffer findITerm A]
-    }
-  }
-  return [list $first $count]
+  return [build_chain $tag $sx $sy [[$inst findITerm [lindex $pins 0]] getNet]]
 }
 
 # Add delay cells at the head of a chain until the pin meets its target, and
@@ -276,6 +386,25 @@ foreach item $partitions {
   set latest [expr {max($latest, [clock_arrival "[[lindex $item 0] getName]/clk_core"])}]
 }
 set wanted [expr {$latest + $latency + $::feed_tolerance}]
+# The top tree's root hangs on a buffered trunk from the port, so that the
+# root delay cells drive no long wire: in the first routed top, a delay cell
+# on the 1.3 mm wire to the root made the estimated tree 1.2 ns slower than
+# the extracted one.
+set root_net [odb::dbNet_create $block "clock_trunk_root_net"]
+$root_net setSigType CLOCK
+set sx 0.0
+set sy 0.0
+foreach iterm $tree_loads {
+  lassign [iterm_location $iterm] x y
+  set sx [expr {$sx + $x}]
+  set sy [expr {$sy + $y}]
+  $iterm disconnect
+  $iterm connect $root_net
+}
+lassign [build_chain trunk [expr {$sx / [llength $tree_loads]}] [expr {$sy / [llength $tree_loads]}] $root_net] trunk_first trunk_count
+puts "Top tree trunk: $trunk_count buffers from the port to the root"
+set tree_loads [list $trunk_first]
+estimate_parasitics -placement
 set root_cells 0
 set mean [core_mean]
 while {$mean < $wanted && $root_cells < 16} {

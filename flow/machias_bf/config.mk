@@ -6,9 +6,8 @@ SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 include $(dir $(DESIGN_CONFIG))/../common/kit.mk
 FLOW_LEVEL = $(PROJECT_DIR)/flow/machias_bf
 
-# Partition views, one timing view per corner: the routed ones once they
-# exist, else the placed abstract. The ports for synthesis come from the
-# abstract either way.
+# Partition views, one timing view per corner, with the ports for
+# synthesis: the routed ones once they exist, else the placed abstract
 ROUTED_VIEWS = $(PROJECT_DIR)/build/flow/channel_group/views
 PLACED_VIEWS = $(PROJECT_DIR)/build/flow/channel_group/abstract
 PARTITION_VIEWS = $(if $(wildcard $(ROUTED_VIEWS)/channel_group_fast.lib),$(ROUTED_VIEWS),$(PLACED_VIEWS))
@@ -25,7 +24,7 @@ export SYNTH_HDL_FRONTEND = slang
 PARTITION_UNITS = channel_group capture_unit seed_buffer delay_generator read_scheduler \
   channel_sum bist_compare
 export VERILOG_FILES = $(filter-out $(foreach unit,$(PARTITION_UNITS),$(PROJECT_DIR)/rtl/$(unit).sv), \
-  $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) $(PLACED_VIEWS)/channel_group_ports.v
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) $(PARTITION_VIEWS)/channel_group_ports.v
 export SDC_FILE = $(PROJECT_DIR)/sdc/machias_bf_func.sdc
 # Leave scan_en and test_mode free in the func SDC, so repair sees shift paths
 export FLOW_SCAN_FREE = 1
@@ -35,8 +34,8 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 
 # Floorplan
-export DIE_AREA = 0 0 5685.12 2842.56
-export CORE_AREA = 9.6 11.34 5675.52 2831.22
+export DIE_AREA = 0 0 5624.64 2812.32
+export CORE_AREA = 9.6 11.34 5615.04 2800.98
 export KEEPOUT_AREA = 1480 1800 1680 2000
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_COMMON)/fastroute.tcl
@@ -75,9 +74,17 @@ export TOP_SDC = $(PROJECT_DIR)/sdc/machias_bf_func.sdc
 # The memories' hold at the slow corner is 0.73 to 1.05 ns, and their feed
 # shares no clock path with the tree, so 5% derates on about 4.7 ns of each
 # side take another 0.47 ns. A flop's clock-to-output gives back 0.34 ns.
-export MEMORY_CLOCK_LEAD = 1.3
-export SETUP_SLACK_MARGIN = 0.05
+# Placement parasitics make the register tree about 0.2 ns slower than the
+# extracted one and the feeds a little faster, which the lead also covers.
+export MEMORY_CLOCK_LEAD = 1.5
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.08
+# Removing buffers to gain setup left long unbuffered nets after the last
+# design repair (1.46 ns slew on u_compound/drain_valid in the first routed
+# top), and extracted slews came out above the estimates
+export SKIP_BUFFER_REMOVAL = 1
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # Routing

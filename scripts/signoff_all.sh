@@ -1,0 +1,91 @@
+#!/bin/bash
+# Full sign-off: every level to GDS, the signoff command at both levels and
+# the project's own checks across them
+#
+# Usage: scripts/signoff_all.sh
+#
+# Runs each step whatever the steps before it gave, except where a step needs
+# another's result, writes one line a step to build/signoff/summary.txt and
+# ends non-zero if any step failed or could not run.
+
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/signoff/logs
+summary=build/signoff/summary.txt
+mkdir -p "$logs"
+: > "$summary"
+group=build/flow/channel_group/results/ihp-sg13g2/channel_group/base
+top=build/flow/machias_bf/results/ihp-sg13g2/machias_bf/base
+failed=0
+declare -A verdict
+
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  echo "signoff_all: $name started, log $logs/$name.log"
+  "$@" > "$logs/$name.log" 2>&1 < /dev/null
+  local status=$?
+  local result=PASS
+  [ $status -eq 0 ] || { result=FAIL; failed=1; }
+  verdict[$name]=$result
+  local line
+  line="$name $result in $(( $(date +%s) - start )) s: $(grep -E '^SIGNOFF|FAIL|PASS' "$logs/$name.log" | tail -n 1)"
+  echo "$line" | tee -a "$summary"
+}
+
+# A step that needs an earlier one's result
+needs() {
+  local name=$1
+  shift
+  for other in "$@"; do
+    if [ "${verdict[$other]:-}" != PASS ] && [ ! -s "${results_of[$other]:-/nonexistent}" ]; then
+      echo "$name NOT RUN: needs $other" | tee -a "$summary"
+      failed=1
+      return 1
+    fi
+  done
+}
+
+declare -A results_of=(
+  [flow_channel_group]=$group/6_final.odb
+  [flow_machias_bf]=$top/6_final.odb
+  [signoff_channel_group]=build/signoff/channel_group/layout/final.v
+  [signoff_machias_bf]=build/signoff/machias_bf/layout/final.v
+)
+
+# Each level to GDS, then its sign-off run
+step flow_channel_group make views-channel_group
+needs signoff_channel_group flow_channel_group &&
+  step signoff_channel_group signoff run signoff/channel_group.toml -j 8 --record --out build/signoff/channel_group
+needs flow_machias_bf flow_channel_group &&
+  step flow_machias_bf make final-machias_bf
+needs signoff_machias_bf flow_machias_bf &&
+  step signoff_machias_bf signoff run signoff/machias_bf.toml -j 8 --record --out build/signoff/machias_bf
+
+# Project checks on the routed levels
+needs flat_timing signoff_channel_group signoff_machias_bf && step flat_timing scripts/flat_timing.sh
+needs clock_report signoff_channel_group signoff_machias_bf && step clock_report scripts/clock_report.sh
+needs utilization flow_channel_group flow_machias_bf && step utilization make utilization
+needs memory_paths_channel_group flow_channel_group &&
+  step memory_paths_channel_group env STA_DATABASE=$group/6_final.odb STA_SPEF=$group/6_final.spef \
+    scripts/placed_sta.sh channel_group memory_paths.tcl
+needs memory_paths_machias_bf flow_machias_bf &&
+  step memory_paths_machias_bf env STA_DATABASE=$top/6_final.odb STA_SPEF=$top/6_final.spef \
+    scripts/placed_sta.sh machias_bf memory_paths.tcl
+needs check_floorplan flow_channel_group flow_machias_bf &&
+  step check_floorplan make check-floorplan CHECK_LEVELS="channel_group machias_bf"
+step reset_x scripts/reset_x_check.sh
+needs scan_shift_channel_group flow_channel_group &&
+  step scan_shift_channel_group scripts/scan_shift_check.sh channel_group $group/6_final.odb
+needs scan_shift_machias_bf flow_machias_bf &&
+  step scan_shift_machias_bf scripts/scan_shift_check.sh machias_bf $top/6_final.odb build/flow/channel_group/views/6_final.v
+
+if [ $failed -eq 0 ]; then
+  echo "signoff_all: every step passed" | tee -a "$summary"
+else
+  echo "signoff_all: some steps failed or did not run, see $summary" | tee -a "$summary"
+fi
+exit $failed
