@@ -27,11 +27,14 @@ for source in "$@"; do
     *.odb)
       target=$out/$(echo "${source#build/}" | tr '/' '_' | sed 's/\.odb$/.v/')
       echo "scan_shift: writing $target from $source"
+      start=$(date +%s)
+      rm -f "$target"
       printf 'read_db {%s}\nwrite_verilog {%s}\n' "$source" "$target" > "$target.tcl"
       if ! openroad -no_init -exit "$target.tcl" > "$target.log" 2>&1 || [ ! -s "$target" ]; then
         echo "SCAN_SHIFT FAIL $level: openroad could not write $target (see $target.log)"
         exit 1
       fi
+      echo "scan_shift: written in $(( $(date +%s) - start )) s"
       netlists+=("$target")
       ;;
     *)
