@@ -44,7 +44,9 @@ case $stage in
     previous=
     ;;
   floorplan)
-    inputs=("$root"/flow/common/*.tcl "$root"/flow/"$level"/*.tcl "$config" $(partition_files))
+    # The level's hooks from the clock tree on are inputs of those stages
+    inputs=("$root"/flow/common/*.tcl $(ls "$root"/flow/"$level"/*.tcl | grep -v -E '/(clock_[a-z_]+|memory_scan|partition_antennas)\.tcl$')
+      "$config" $(partition_files))
     previous=synth
     ;;
   place)

@@ -82,6 +82,9 @@ needs scan_shift_channel_group flow_channel_group &&
   step scan_shift_channel_group scripts/scan_shift_check.sh channel_group $group/6_final.odb
 needs scan_shift_machias_bf flow_machias_bf &&
   step scan_shift_machias_bf scripts/scan_shift_check.sh machias_bf $top/6_final.odb build/flow/channel_group/views/6_final.v
+# The top check fails on a chain cut in a copy of the routed top netlist
+needs bad_scan_shift_machias_bf flow_machias_bf &&
+  step bad_scan_shift_machias_bf tests/cases/scan_shift_top_cut/run.sh $top/6_final.odb build/flow/channel_group/views/6_final.v
 
 if [ $failed -eq 0 ]; then
   echo "signoff_all: every step passed" | tee -a "$summary"

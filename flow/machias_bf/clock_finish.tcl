@@ -140,7 +140,9 @@ foreach net [$block getNets] {
       continue
     }
     lassign [iterm_location $iterm] x y
-    if {abs($x - $dx) + abs($y - $dy) > $::clock_reach} {
+    # The tree's own levels are far apart by design: only sinks count here
+    set sink [expr {![string match clkbuf_* [[$iterm getInst] getName]]}]
+    if {$sink && abs($x - $dx) + abs($y - $dy) > $::clock_reach} {
       lappend far [list $iterm $x $y]
     } else {
       lappend near [list $iterm $x $y]
@@ -392,17 +394,39 @@ set wanted [expr {$latest + $latency + $::feed_tolerance}]
 # the extracted one.
 set root_net [odb::dbNet_create $block "clock_trunk_root_net"]
 $root_net setSigType CLOCK
-set sx 0.0
-set sy 0.0
+set root_buffer [$block findInst clkbuf_0_clk_core]
+if {$root_buffer eq "NULL"} {
+  utl::error FLW 940 "The tree has no root buffer clkbuf_0_clk_core"
+}
+lassign [iterm_location [$root_buffer findITerm A]] tx ty
+# The tree builder's own repair may have put a buffer between the port and
+# the root, half-way along the wire: the trunk replaces it
+set direct {}
 foreach iterm $tree_loads {
-  lassign [iterm_location $iterm] x y
-  set sx [expr {$sx + $x}]
-  set sy [expr {$sy + $y}]
+  set inst [$iterm getInst]
+  if {$inst ne $root_buffer && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set out [[$inst findITerm X] getNet]
+    puts "Top tree buffer [$inst getName] taken out ahead of the trunk"
+    foreach load [$out getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        lappend direct $load
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  } else {
+    lappend direct $iterm
+  }
+}
+set tree_loads $direct
+foreach iterm $tree_loads {
+  puts "Top tree load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [iterm_location $iterm]"
   $iterm disconnect
   $iterm connect $root_net
 }
-lassign [build_chain trunk [expr {$sx / [llength $tree_loads]}] [expr {$sy / [llength $tree_loads]}] $root_net] trunk_first trunk_count
-puts "Top tree trunk: $trunk_count buffers from the port to the root"
+lassign [build_chain trunk $tx $ty $root_net] trunk_first trunk_count
+puts "Top tree trunk: $trunk_count buffers from the port to the root at $tx $ty"
 set tree_loads [list $trunk_first]
 estimate_parasitics -placement
 set root_cells 0
@@ -438,6 +462,32 @@ foreach inst [$block getInsts] {
   lassign [delay_feed [string map {/ _} [$inst getName]] $first "[$inst getName]/A_CLK" $target] arrival added
   puts [format "Memory %s: %d flops from %.3f ns, clock pin %.3f ns, %d buffers, %d delay cells" \
     [$inst getName] [llength $arrivals] $earliest $arrival $count $added]
+}
+
+# Strings of single-fanout rebuffer cells
+# Setup repair at placement left strings of up to 26 sg13g2_buf_1 rebuffer
+# cells on the estimator's divider paths, 2.7 ns of a -0.37 ns path at
+# global routing. Take out every rebuffer cell that drives one other
+# rebuffer cell and nothing else, and let the repair below start again.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![regexp {rebuffer[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [regexp {rebuffer[0-9]+$} [[lindex $loads 0] getName]]} {
+    lappend chained [$inst getName]
+  }
+}
+puts "Rebuffer cells in strings: [llength $chained]"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
 }
 
 # Repair setup and hold at both corners

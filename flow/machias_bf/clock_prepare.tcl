@@ -25,3 +25,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Macro clock pins taken off the tree: $moved"
+
+# Keep the memory input nets short before the tree is built
+source [file join [file dirname [info script]] memory_scan.tcl]
