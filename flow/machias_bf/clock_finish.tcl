@@ -166,7 +166,7 @@ foreach net [$block getNets] {
   if {[llength $groups] == 0} {
     continue
   }
-  set tag [string map {/ _ . _ [ _ ] _} [[$driver getInst] getName]]
+  set tag [regsub -all {[^A-Za-z0-9_]} [[$driver getInst] getName] _]
   set index 0
   foreach group $groups {
     split_group $net $group "clock_split_${tag}_$index"
@@ -300,7 +300,7 @@ proc build_chain {tag tx ty sink_net} {
 proc build_feed {inst pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set tag [string map {/ _} [$inst getName]]
+  set tag [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
   set sink_box [[$inst findITerm [lindex $pins 0]] getBBox]
   set inst_box [$inst getBBox]
   set sx [expr {([$sink_box xMin] + [$sink_box xMax]) / 2.0 / $dbu}]
