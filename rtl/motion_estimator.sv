@@ -302,20 +302,39 @@ module motion_estimator (
   end
 
   // Fit numerator and curvature
+  // The fit stage registers the numerator's magnitude and sign and the
+  // curvature's negation (the depth) and sign, so that loading the divider
+  // takes one addition: in the routed top, negating both terms and adding
+  // them in the load cycle took 7.9 ns at the slow corner.
   logic               clk_fit;
   logic               fit_valid;
   logic signed [36:0] numerator;
+  logic signed [36:0] numerator_reversed;
   logic signed [37:0] curvature;
+  logic signed [37:0] curvature_negated;
+  logic [35:0]        magnitude;
+  logic [36:0]        depth;
+  logic               numerator_negative;
+  logic               curvature_negative;
+
+  assign numerator          = 37'(lag_sum[0]) - 37'(lag_sum[2]);
+  assign numerator_reversed = 37'(lag_sum[2]) - 37'(lag_sum[0]);
+  assign curvature          = 38'(lag_sum[0]) - (38'(lag_sum[1]) <<< 1) + 38'(lag_sum[2]);
+  assign curvature_negated  = (38'(lag_sum[1]) <<< 1) - 38'(lag_sum[0]) - 38'(lag_sum[2]);
 
   clock_gate u_gate_fit (.clk(clk), .enable(fit_start), .test_enable(scan_en), .gated_clk(clk_fit));
 
   always_ff @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
-      numerator <= '0;
-      curvature <= '0;
+      magnitude          <= '0;
+      depth              <= '0;
+      numerator_negative <= 1'b0;
+      curvature_negative <= 1'b0;
     end else begin
-      numerator <= 37'(lag_sum[0]) - 37'(lag_sum[2]);
-      curvature <= 38'(lag_sum[0]) - (38'(lag_sum[1]) <<< 1) + 38'(lag_sum[2]);
+      magnitude          <= numerator[36] ? numerator_reversed[35:0] : numerator[35:0];
+      depth              <= curvature_negated[36:0];
+      numerator_negative <= numerator[36];
+      curvature_negative <= curvature[37];
     end
   end
 
@@ -328,8 +347,6 @@ module motion_estimator (
   end
 
   // Divide (16 |n| + d) by 2 d, five quotient bits
-  logic [36:0] depth;
-  logic [35:0] magnitude;
   logic        clk_divide;
   logic        divide_load;
   logic        divide_active;
@@ -340,9 +357,6 @@ module motion_estimator (
   logic        no_peak;
   logic        negative;
   logic        divide_done;
-
-  assign depth     = 37'(-curvature);
-  assign magnitude = numerator[36] ? 36'(-numerator) : numerator[35:0];
 
   assign divide_load = fit_valid;
 
@@ -359,8 +373,8 @@ module motion_estimator (
       remainder <= 42'({magnitude, 4'd0}) + 42'(depth);
       divisor   <= {depth, 5'd0};
       quotient  <= '0;
-      no_peak   <= !curvature[37] || first_angle;
-      negative  <= numerator[36];
+      no_peak   <= !curvature_negative || first_angle;
+      negative  <= numerator_negative;
     end else if (remainder >= divisor) begin
       remainder <= remainder - divisor;
       divisor   <= divisor >> 1;

@@ -77,8 +77,8 @@ export TOP_SDC = $(PROJECT_DIR)/sdc/machias_bf_func.sdc
 # Placement parasitics make the register tree about 0.2 ns slower than the
 # extracted one and the feeds a little faster, which the lead also covers.
 export MEMORY_CLOCK_LEAD = 1.5
-export SETUP_SLACK_MARGIN = 0.1
-export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.12
 # Removing buffers to gain setup left long unbuffered nets after the last
 # design repair (1.46 ns slew on u_compound/drain_valid in the first routed
 # top), and extracted slews came out above the estimates
