@@ -67,7 +67,12 @@ route-machias_bf: grt-machias_bf
 final-machias_bf: route-machias_bf
 	FLOW_THREADS=8 scripts/flow_stage.sh machias_bf finish
 
-signoff-machias_bf: final-machias_bf
+# Timing ECO on the routed top, on sign-off's extraction of it
+.PHONY: eco-machias_bf
+eco-machias_bf: final-machias_bf
+	FLOW_THREADS=8 scripts/eco_stage.sh machias_bf
+
+signoff-machias_bf: eco-machias_bf
 	signoff run signoff/machias_bf.toml -j 8 --out build/signoff/machias_bf
 
 # Layout picture of the routed top for the documents

@@ -16,7 +16,7 @@ summary=build/signoff/summary.txt
 mkdir -p "$logs"
 : > "$summary"
 group=build/flow/channel_group/results/ihp-sg13g2/channel_group/base
-top=build/flow/machias_bf/results/ihp-sg13g2/machias_bf/base
+top=build/flow/machias_bf/results/ihp-sg13g2/machias_bf/eco
 failed=0
 declare -A verdict
 
@@ -51,7 +51,8 @@ needs() {
 
 declare -A results_of=(
   [flow_channel_group]=$group/6_final.odb
-  [flow_machias_bf]=$top/6_final.odb
+  [flow_machias_bf]=build/flow/machias_bf/results/ihp-sg13g2/machias_bf/base/6_final.odb
+  [eco_machias_bf]=$top/6_final.odb
   [signoff_channel_group]=build/signoff/channel_group/layout/final.v
   [signoff_machias_bf]=build/signoff/machias_bf/layout/final.v
 )
@@ -62,28 +63,30 @@ needs signoff_channel_group flow_channel_group &&
   step signoff_channel_group signoff run signoff/channel_group.toml -j 8 --record --out build/signoff/channel_group
 needs flow_machias_bf flow_channel_group &&
   step flow_machias_bf make final-machias_bf
-needs signoff_machias_bf flow_machias_bf &&
+needs eco_machias_bf flow_machias_bf &&
+  step eco_machias_bf make eco-machias_bf
+needs signoff_machias_bf eco_machias_bf &&
   step signoff_machias_bf signoff run signoff/machias_bf.toml -j 8 --record --out build/signoff/machias_bf
 
 # Project checks on the routed levels
 needs flat_timing signoff_channel_group signoff_machias_bf && step flat_timing scripts/flat_timing.sh
 needs clock_report signoff_channel_group signoff_machias_bf && step clock_report scripts/clock_report.sh
-needs utilization flow_channel_group flow_machias_bf && step utilization make utilization
+needs utilization flow_channel_group eco_machias_bf && step utilization make utilization
 needs memory_paths_channel_group flow_channel_group &&
   step memory_paths_channel_group env STA_DATABASE=$group/6_final.odb STA_SPEF=$group/6_final.spef \
     scripts/placed_sta.sh channel_group memory_paths.tcl
-needs memory_paths_machias_bf flow_machias_bf &&
+needs memory_paths_machias_bf eco_machias_bf &&
   step memory_paths_machias_bf env STA_DATABASE=$top/6_final.odb STA_SPEF=$top/6_final.spef \
     scripts/placed_sta.sh machias_bf memory_paths.tcl
-needs check_floorplan flow_channel_group flow_machias_bf &&
+needs check_floorplan flow_channel_group eco_machias_bf &&
   step check_floorplan make check-floorplan CHECK_LEVELS="channel_group machias_bf"
 step reset_x scripts/reset_x_check.sh
 needs scan_shift_channel_group flow_channel_group &&
   step scan_shift_channel_group scripts/scan_shift_check.sh channel_group $group/6_final.odb
-needs scan_shift_machias_bf flow_machias_bf &&
+needs scan_shift_machias_bf eco_machias_bf &&
   step scan_shift_machias_bf scripts/scan_shift_check.sh machias_bf $top/6_final.odb build/flow/channel_group/views/6_final.v
 # The top check fails on a chain cut in a copy of the routed top netlist
-needs bad_scan_shift_machias_bf flow_machias_bf &&
+needs bad_scan_shift_machias_bf eco_machias_bf &&
   step bad_scan_shift_machias_bf tests/cases/scan_shift_top_cut/run.sh $top/6_final.odb build/flow/channel_group/views/6_final.v
 
 if [ $failed -eq 0 ]; then

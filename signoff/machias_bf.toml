@@ -1,14 +1,17 @@
 include = "signoff/machias_bf.limits.toml"
 design = "designs/machias_bf.json"
 
-# Partition views: the routed ones once they exist, the placed abstract before
+# Partition views: the routed ones once they exist, the placed abstract before.
+# The layout is the timing ECO's (variant eco); the ECO itself reads the
+# extraction of the routed layout before it (-D variant=base).
 [vars]
 partition = "build/flow/channel_group/views"
+variant = "eco"
 
 [files]
 synth = "build/flow/machias_bf/results/ihp-sg13g2/machias_bf/base/1_2_yosys.v"
-odb = "build/flow/machias_bf/results/ihp-sg13g2/machias_bf/base/6_final.odb"
-gds = "build/flow/machias_bf/results/ihp-sg13g2/machias_bf/base/6_final.gds"
+odb = "build/flow/machias_bf/results/ihp-sg13g2/machias_bf/$variant/6_final.odb"
+gds = "build/flow/machias_bf/results/ihp-sg13g2/machias_bf/$variant/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,90 @@
+# Timing ECO on a routed level
+#
+# Runs under the flow's environment (make run with FLOW_VARIANT=eco, see
+# scripts/eco_stage.sh), on eco_input.odb, the routed level, and sign-off's
+# extraction of it in ECO_SPEF_DIR. It repairs
+# setup and hold at the slow and fast corners on those parasitics, legalizes,
+# reroutes only the nets whose pins changed or moved, fills the rows again
+# and writes 6_1_fill.odb for the flow's final report and GDS stages.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_input.odb eco_input.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Sign-off's extraction of the routed level, one file for each corner
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  set spef $::env(ECO_SPEF_DIR)/$name.spef
+  if {![file exists $spef]} {
+    utl::error FLW 950 "ECO: no extracted parasitics $spef"
+  }
+  read_spef -corner $corner $spef
+}
+
+proc eco_report {when} {
+  puts "ECO $when:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
+eco_report before
+
+# What each net connects and where each cell stands, to find the nets that
+# the repair touches
+proc net_state {} {
+  set block [ord::get_db_block]
+  set state {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+remove_fillers
+set before [net_state]
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Setup first, then hold, each with a margin that covers the difference
+# between these estimates for the new nets and the extraction
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set after [net_state]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "ECO: $touched nets rerouted"
+global_route -end_incremental
+
+# Detailed routing of those nets, as the flow's own stage does it
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+check_antennas
+
+# Fill the rows again and join the supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_report "after, with estimates for the new nets"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
