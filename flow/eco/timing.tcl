@@ -53,8 +53,11 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Setup first, then hold, each with a margin that covers the difference
-# between these estimates for the new nets and the extraction
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100 -verbose
+# between these estimates for the new nets and the extraction. Setup repair
+# sizes and swaps pins only: a new buffer on a routed net needs a global
+# route for it, which a finished layout doesn't keep (RSZ-0074 on
+# u_accumulator's fanout7028 in the first try).
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
