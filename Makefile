@@ -78,7 +78,7 @@ signoff-machias_bf: eco-machias_bf
 # Layout picture of the routed top for the documents
 .PHONY: picture-machias_bf
 picture-machias_bf:
-	PICTURE_GDS=build/flow/machias_bf/results/ihp-sg13g2/machias_bf/base/6_final.gds \
+	PICTURE_GDS=build/flow/machias_bf/results/ihp-sg13g2/machias_bf/eco/6_final.gds \
 	  PICTURE_PNG=doc/images/machias_bf.png PICTURE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  klayout -zz -r flow/machias_bf/layout_picture.py
 
