@@ -34,6 +34,7 @@ step() {
   local line
   line="$name $result in $(( $(date +%s) - start )) s: $(grep -E '^SIGNOFF|FAIL|PASS' "$logs/$name.log" | tail -n 1)"
   echo "$line" | tee -a "$summary"
+  [ "$result" = PASS ]
 }
 
 # A step that needs an earlier one's result
@@ -57,14 +58,26 @@ declare -A results_of=(
   [signoff_machias_bf]=build/signoff/machias_bf/layout/final.v
 )
 
-# Each level to GDS, then its sign-off run
+# Each level to GDS, then its sign-off run. The partition's run goes on
+# 4 threads beside the top's flow on 8, and the top's run waits for it.
 step flow_channel_group make views-channel_group
-needs signoff_channel_group flow_channel_group &&
-  step signoff_channel_group signoff run signoff/channel_group.toml -j 8 --record --out build/signoff/channel_group
+group_signoff=
+if needs signoff_channel_group flow_channel_group; then
+  step signoff_channel_group signoff run signoff/channel_group.toml -j 4 --record --out build/signoff/channel_group &
+  group_signoff=$!
+fi
 needs flow_machias_bf flow_channel_group &&
   step flow_machias_bf make final-machias_bf
 needs eco_machias_bf flow_machias_bf &&
   step eco_machias_bf make eco-machias_bf
+if [ -n "$group_signoff" ]; then
+  if wait "$group_signoff"; then
+    verdict[signoff_channel_group]=PASS
+  else
+    verdict[signoff_channel_group]=FAIL
+    failed=1
+  fi
+fi
 needs signoff_machias_bf eco_machias_bf &&
   step signoff_machias_bf signoff run signoff/machias_bf.toml -j 8 --record --out build/signoff/machias_bf
 
