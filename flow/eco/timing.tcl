@@ -49,6 +49,45 @@ proc net_state {} {
 
 remove_fillers
 set before [net_state]
+
+# Strings of single-fanout rebuffer cells
+# The repairs after the clock tree and at global routing string up to 50
+# rebuffer cells, each driving the next and nothing else, on the compound
+# bank's read-modify-write paths: 5 ns of the worst path in the frozen
+# RTL's top. Take every rebuffer cell out that drives one other rebuffer
+# cell and nothing else; their nets are routed again below.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![regexp {rebuffer[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [regexp {rebuffer[0-9]+$} [[lindex $loads 0] getName]]} {
+    lappend chained [$inst getName]
+  }
+}
+puts "ECO: rebuffer cells in strings: [llength $chained]"
+if {[llength $chained] > 0} {
+  # Their nets lose their wires first, and the cells go before the global
+  # router takes up the routed nets: it can't follow one whose pins go
+  # (GRT-0703)
+  foreach name $chained {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  remove_buffers {*}$chained
+}
+eco_report "without the strings, with estimates for the merged nets"
+
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -56,7 +95,8 @@ global_route -start_incremental
 # between these estimates for the new nets and the extraction. Setup repair
 # sizes and swaps pins only: a new buffer on a routed net needs a global
 # route for it, which a finished layout doesn't keep (RSZ-0074 on
-# u_accumulator's fanout7028 in the first try).
+# u_accumulator's fanout7028 in the first try), and the global router can't
+# follow a routed net that loses a buffer (GRT-0703).
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement

@@ -83,6 +83,13 @@ export HOLD_SLACK_MARGIN = 0.12
 # design repair (1.46 ns slew on u_compound/drain_valid in the first routed
 # top), and extracted slews came out above the estimates
 export SKIP_BUFFER_REMOVAL = 1
+# The repairs after the clock tree and at global routing leave buffering out.
+# Their buffer move strung up to 50 rebuffer cells, each driving the next
+# and nothing else, on the compound bank's read-modify-write paths, 5 ns of
+# the worst path, and kept adding them while the slack stood still. Without
+# it the frozen RTL's top came out of the clock tree stage at +0.16 ns in
+# place of -0.85 ns.
+export SETUP_MOVE_SEQUENCE = sizeup,swap,clone,split
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
