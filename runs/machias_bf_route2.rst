@@ -108,3 +108,21 @@ extraction reused): 12 cells sized up and 15 hold buffers, 152 nets
 rerouted to 0 routing violations and 0 antenna violations. On sign-off's
 extraction before and with estimates for the new nets after: setup -0.209
 to +0.059 ns, hold -0.079 to +0.051 ns (both corners, the flow's SDC).
+
+Flat timing of route-2 after the ECO
+------------------------------------
+
+``scripts/flat_timing.sh`` (commit ``6406969``) linked eco-1's top netlist
+with the partition's routed netlist (route-3) four times, read each level's
+extraction (the partitions with -path) and timed every mode at the slow
+and fast corners. Its result lines::
+
+  RESULT func fast_1p32V_m40C setup_wns 2.622 setup_tns 0.000 hold_wns 0.005 hold_tns 0.000
+  RESULT func slow_1p08V_125C setup_wns -0.014 setup_tns -0.015 hold_wns 0.083 hold_tns 0.000
+  RESULT mbist fast_1p32V_m40C setup_wns 2.622 setup_tns 0.000 hold_wns 0.005 hold_tns 0.000
+  RESULT mbist slow_1p08V_125C setup_wns -0.014 setup_tns -0.015 hold_wns 0.083 hold_tns 0.000
+  RESULT shift fast_1p32V_m40C setup_wns 27.945 setup_tns 0.000 hold_wns 0.005 hold_tns 0.000
+  RESULT shift slow_1p08V_125C setup_wns 24.898 setup_tns 0.000 hold_wns 0.083 hold_tns 0.000
+
+The setup miss is ``rx2_valid`` into ``u_group2``'s capture flops, a path
+across the partition's edge, which only flat timing sees in full.

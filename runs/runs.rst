@@ -140,3 +140,70 @@ it has one, is the file named in the last column.
      - not run
      - 684,690 um2 cells, 50.2%
      - ``machias_bf_route.rst``
+   * - route-2
+     - ``de23181``
+     - machias_bf
+     - GDS on the routed partition views; sign-off stopped in its decks
+     - -0.209 (sign-off extraction)
+     - see record
+     - -0.048 (fast)
+     - 0
+     - router 0
+     - 50% starting utilization, 5,624.64 x 2,812.32 um
+     - ``machias_bf_route2.rst``
+   * - eco-1
+     - ``2ca86a1`` on route-2
+     - machias_bf
+     - timing ECO to GDS
+     - +0.059 (ECO report, new nets estimated)
+     - 0
+     - +0.051
+     - 0
+     - router 0
+     - 12 cells sized, 15 hold buffers
+     - ``machias_bf_route2.rst``
+   * - flat-1
+     - ``6406969`` on eco-1 and route-3
+     - both, flat
+     - flat timing, each level's extraction
+     - -0.014
+     - -0.015
+     - +0.005 (fast)
+     -
+     -
+     -
+     - ``machias_bf_route2.rst``
+   * - clean-1
+     - clean clone of ``2ca86a1`` (flow of ``0495a78``)
+     - machias_bf
+     - GDS from the frozen RTL, then its ECO (eco-2)
+     - -0.619 before the ECO (sign-off extraction), -0.245 after (ECO
+       report)
+     - -2.806, -0.653
+     - +0.009, +0.058
+     - 0
+     - router 0
+     -
+     - ``machias_bf_strings.rst``
+   * - cts-4
+     - working tree of ``7b8cbd5``
+     - machias_bf
+     - global route, setup repair without its buffer move
+     - +0.16 at the tree, +0.125 after global route repair (estimates)
+     - 0
+     - +0.11
+     - 0
+     - not routed
+     - 43 rebuffer cells (197 in clean-1)
+     - ``machias_bf_strings.rst``
+   * - eco-3
+     - working tree of ``7b8cbd5`` on clean-1
+     - machias_bf
+     - timing ECO with rebuffer strings taken out, to GDS
+     - +0.056 (ECO report)
+     - 0
+     - +0.058
+     - 0
+     - router 0
+     - 139 rebuffer cells out, 11 sized, 7 hold buffers
+     - ``machias_bf_strings.rst``
