@@ -15,8 +15,9 @@ Running the flow
 
 Each level is built by its own targets. A stage is redone when the content of
 its inputs changed (RTL, constraints, flow settings or hooks), and the flow
-restarts from that stage. Results land under ``build/flow/LEVEL/``, and every
-run uses 6 threads, so a rerun gives the same database.
+restarts from that stage. Results land under ``build/flow/LEVEL/``. The
+partition and the top up to placement run on 6 threads and the top's later
+stages on 8, pinned, so a rerun gives the same database.
 
 ================================ ===============================================
 Target                           Result
@@ -35,7 +36,10 @@ Target                           Result
 ``make cts-machias_bf``           top clock tree and repair, ``4_cts.odb``
 ``make route-machias_bf``         top global and detailed routing, ``5_route.odb``
 ``make final-machias_bf``         top fill, ``6_final.odb`` and GDS
-``make signoff-machias_bf``       sign-off run of the routed top
+``make eco-machias_bf``           timing ECO on sign-off's extraction, GDS
+``make signoff-machias_bf``       sign-off run of the top after its ECO
+``make signoff``                  every level to GDS, both sign-off runs and
+                                 the project's checks across the levels
 ``make check-floorplan``         floorplan and scan targets of the placed levels
 ``make memory-paths``            memory path report of the placed partition
 ================================ ===============================================

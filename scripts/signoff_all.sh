@@ -78,8 +78,10 @@ if [ -n "$group_signoff" ]; then
     failed=1
   fi
 fi
+# On 3 cores: at 4 and more, its main process (about 10 GB), the decks and
+# the timing sessions together went past the machine's 48 GB
 needs signoff_machias_bf eco_machias_bf &&
-  step signoff_machias_bf signoff run signoff/machias_bf.toml -j 8 --record --out build/signoff/machias_bf
+  step signoff_machias_bf signoff run signoff/machias_bf.toml -j 3 --record --out build/signoff/machias_bf
 
 # Project checks on the routed levels
 needs flat_timing signoff_channel_group signoff_machias_bf && step flat_timing scripts/flat_timing.sh

@@ -13,6 +13,12 @@ synth = "build/flow/machias_bf/results/ihp-sg13g2/machias_bf/base/1_2_yosys.v"
 odb = "build/flow/machias_bf/results/ihp-sg13g2/machias_bf/$variant/6_final.odb"
 gds = "build/flow/machias_bf/results/ihp-sg13g2/machias_bf/$variant/6_final.gds"
 
+# The kit's main rules only, as at a release of a design over 10,000 cells:
+# the extra rules' six single-core decks run flat, take 10 to 14 GB each on
+# this die, and with the rest of the run went past the machine's 48 GB
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
