@@ -207,3 +207,37 @@ it has one, is the file named in the last column.
      - router 0
      - 139 rebuffer cells out, 11 sized, 7 hold buffers
      - ``machias_bf_strings.rst``
+   * - signoff-all-1
+     - clean clone of ``7b8cbd5`` (top sign-off settings of ``6d00ad4``)
+     - channel_group
+     - ``make signoff``: GDS and full sign-off, SIGNOFF PASS
+     - +0.221
+     - 0
+     - +0.005 (fast)
+     - 0
+     - 0
+     - 466,615 um2 cells, 61.9%
+     - ``signoff_all_1.rst``
+   * - signoff-all-1
+     - clean clone of ``7b8cbd5`` (top sign-off settings of ``6d00ad4``)
+     - machias_bf
+     - ``make signoff``: GDS, ECO and full sign-off, SIGNOFF FAIL (setup,
+       port skew, stale pending rows)
+     - -0.013
+     - -0.013
+     - +0.061 (fast)
+     - 0
+     - 0 (router and main rules)
+     - 744,000 um2 cells, 51.7%
+     - ``signoff_all_1.rst``
+   * - signoff-all-1
+     - clean clone of ``7b8cbd5``
+     - both, flat
+     - flat timing on the run's layouts and extractions
+     - -0.117
+     - -0.258
+     - +0.005 (fast)
+     -
+     -
+     -
+     - ``signoff_all_1.rst``
