@@ -241,3 +241,15 @@ it has one, is the file named in the last column.
      -
      -
      - ``signoff_all_1.rst``
+   * - eco-4
+     - working tree of ``ce5083f`` on signoff-all-1's top
+     - machias_bf
+     - second ECO round to GDS, partial sign-off (slack, clocks,
+       electrical)
+     - +0.076 (sign-off extraction)
+     - 0
+     - +0.061 (fast)
+     - 0
+     - router 0
+     - 4 cells sized
+     - ``signoff_all_1.rst``

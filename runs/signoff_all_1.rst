@@ -119,3 +119,17 @@ Project checks across the levels
   so each memory clock leads its registers' mean by 1.2 to 1.8 ns.
 * Memory paths on the routed levels, reset four-state simulation, scan
   shift at both levels and the floorplan check passed.
+
+After the run: a second ECO round (eco-4)
+-----------------------------------------
+
+``scripts/eco_stage.sh`` on the run's ECO result as its input, with the
+extraction that the run's top sign-off made of it (working tree of
+``ce5083f``, 4 threads, 20 minutes): 4 cells sized up, 8 nets rerouted to
+0 violations. A partial sign-off of the result (``signoff run
+signoff/machias_bf.toml --only slack,clocks,electrical``, SIGNOFF FAIL as
+a partial run) read setup +0.076 ns and hold +0.061 ns with every slack
+and electrical item met; its one slack failure was the pending setup row
+with nothing under it. Port skew stayed at 0.703 ns. make signoff runs one
+ECO round; this second one is not in it yet, and the layout it made has had
+no full sign-off run.
