@@ -597,16 +597,14 @@ A_ADDR and also logic 1 mm away, and the net must stay unbuffered. An address
 register of its own for each bank, loaded by nothing else, removes this.
 
 The top's first routed run (``runs/machias_bf_route.rst``) reached GDS on
-the partition's placed views with no routing violations, 50% utilization
-after the tree and repair, and a setup WNS of -0.20 ns at the slow corner
-from sign-off's extraction. It misses hold on the top memories' inputs by
-up to 0.49 ns, because the memory clock feeds were tuned before routing, and
-these misses stand in the pending list with the rest.
-
-Not yet run: the flat timing of both levels. Sign-off's early run passes on
-the placed partition and on the synthesized top in all three modes once the
-sign-off configuration lists the three SDCs of each level and the port
-budgets above.
+the partition's placed views and missed hold on the top memories' inputs by
+up to 0.49 ns, because the memory clock feeds were tuned before routing.
+The clock changes that followed (trunk and feeds buffered every 250 um,
+a 1.5 ns memory lead, split nets, ``runs/machias_bf_route2.rst``) and the
+end of the repair's rebuffer strings (``runs/machias_bf_strings.rst``)
+took the top built from the frozen RTL through ``make signoff`` with hold
+met at every corner and one setup endpoint at -0.013 ns
+(``runs/signoff_all_1.rst``). The pending list holds what is still missed.
 
 Routed partition
 ----------------
