@@ -38,8 +38,7 @@ Target                           Result
 ``make final-machias_bf``         top fill, ``6_final.odb`` and GDS
 ``make eco-machias_bf``           timing ECO on sign-off's extraction, GDS
 ``make signoff-machias_bf``       sign-off run of the top after its ECO
-``make signoff``                  every level to GDS, both sign-off runs and
-                                 the project's checks across the levels
+``make signoff``                 every level to GDS, both sign-off runs, checks
 ``make check-floorplan``         floorplan and scan targets of the placed levels
 ``make memory-paths``            memory path report of the placed partition
 ================================ ===============================================
