@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline fixed at RTL freeze from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1746500
+max = 1746800

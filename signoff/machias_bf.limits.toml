@@ -76,3 +76,9 @@ max = 16600
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 12000
+
+# 2:1 outline fixed at RTL freeze from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 15818000
+max = 15818600
