@@ -336,8 +336,6 @@ module compound_accumulator (
   logic        pending_bank;
   logic [8:0]  pending_address;
   logic [63:0] capture [2];
-  logic [63:0] old_word;
-  logic [63:0] new_word;
   logic [1:0]  reference_grant;
   logic [1:0]  drain_grant_bank;
   logic [1:0]  modify_grant;
@@ -349,23 +347,6 @@ module compound_accumulator (
   assign write_address  = {line[4:1], write_word};
   assign modify_request = term_main && !first_angle;
   assign modify_address = {line[4:1], 5'({segment, 3'd0}) + 5'(word)};
-
-  // Saturate the lane sums of the old word
-  assign old_word = first_angle ? 64'd0 : capture[line[0]];
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic signed [18:0] lane_sum;
-      lane_sum = 19'($signed(old_word[16 * lane +: 16])) + 19'(contribution[lane]);
-      if (lane_sum > 19'sd32767) begin
-        new_word[16 * lane +: 16] = 16'h7fff;
-      end else if (lane_sum < -19'sd32768) begin
-        new_word[16 * lane +: 16] = 16'h8000;
-      end else begin
-        new_word[16 * lane +: 16] = lane_sum[15:0];
-      end
-    end
-  end
 
   // Hold the reference request until its bank is free
   always_ff @(posedge clk or negedge rst_n) begin
@@ -463,6 +444,30 @@ module compound_accumulator (
 
     clock_gate u_gate_port_data (.clk(clk), .enable(write_here), .test_enable(scan_en), .gated_clk(clk_port_data));
 
+    // Saturate the lane sums of the bank's own old word
+    // A bank writes only the line that it read, so each bank adds its own
+    // captured word. One adder shared by both banks stood between them, and
+    // its carry crossed 1.1 mm of wire from one bank's pins and back.
+    logic [63:0] captured;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+
+    assign old_word = first_angle ? 64'd0 : captured;
+
+    always_comb begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic signed [18:0] lane_sum;
+        lane_sum = 19'($signed(old_word[16 * lane +: 16])) + 19'(contribution[lane]);
+        if (lane_sum > 19'sd32767) begin
+          new_word[16 * lane +: 16] = 16'h7fff;
+        end else if (lane_sum < -19'sd32768) begin
+          new_word[16 * lane +: 16] = 16'h8000;
+        end else begin
+          new_word[16 * lane +: 16] = lane_sum[15:0];
+        end
+      end
+    end
+
     logic [63:0] write_data;
 
     always_ff @(posedge clk_port_data or negedge rst_n) begin
@@ -517,8 +522,6 @@ module compound_accumulator (
       .test_enable (scan_en),
       .gated_clk   (clk_capture)
     );
-
-    logic [63:0] captured;
 
     always_ff @(posedge clk_capture or negedge rst_n) begin
       if (!rst_n) begin
