@@ -91,6 +91,82 @@ eco_report "without the strings, with estimates for the merged nets"
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Port registers against the mean clock arrival
+# The tree balances its free leaves against the gated ones on placement
+# parasitics, and on the extraction some port registers then arrive early:
+# u_sequencer/tx_last_q by 0.70 ns at the slow corner in the first complete
+# run, past the specification's 0.5 ns from the mean of every clk_core
+# register. Put delay cells ahead of the clock pin of each port register
+# that is more than 0.3 ns early, one for about 0.3 ns at the slow corner.
+set core_arrivals {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne ""} {
+    lappend core_arrivals $arrival
+  }
+}
+set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / double([llength $core_arrivals])}]
+
+# Find the registers on paths from data inputs and to data outputs
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(scan_|test_mode)} [get_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+# Trace them in functional mode, as sign-off's func mode does, so that
+# scan paths through the partitions don't count
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set port_pins {}
+foreach end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $end endpoint]
+}
+set port_registers {}
+foreach pin [concat $port_pins [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell ne "" && [regexp {^sg13g2_s?df} [get_property $cell ref_name]]} {
+    set clock_pin [get_pins [get_full_name $cell]/CLK]
+    if {"clk_core" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+      dict set port_registers [get_full_name $cell] [list [get_property $clock_pin arrival_max_rise] $cell $clock_pin]
+    }
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+if {[dict size $port_registers] == 0} {
+  utl::error FLW 951 "ECO: found no clk_core port registers"
+}
+
+# Delay the early ones
+set skew_cells 0
+set skew_registers 0
+dict for {name register} $port_registers {
+  lassign $register arrival cell clock_pin
+  set early [expr {$core_mean - $arrival}]
+  if {$early <= 0.3} {
+    continue
+  }
+  set count [expr {int(round($early / 0.3))}]
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  for {set i 0} {$i < $count} {incr i} {
+    set tag "port_skew_${skew_registers}_$i"
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $clock_pin \
+      -location $location -buffer_name $tag -net_name ${tag}_net
+    incr skew_cells
+  }
+  puts [format "ECO: port register %s at %.3f ns against a mean of %.3f ns, %d delay cells" $name $arrival $core_mean $count]
+  incr skew_registers
+}
+puts [format "ECO: %d clk_core port registers against a mean of %.3f ns, %d delayed by %d cells" \
+  [dict size $port_registers] $core_mean $skew_registers $skew_cells]
+
 # Setup first, then hold, each with a margin that covers the difference
 # between these estimates for the new nets and the extraction. Setup repair
 # sizes and swaps pins only: a new buffer on a routed net needs a global
