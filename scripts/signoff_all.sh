@@ -96,6 +96,8 @@ needs memory_paths_machias_bf eco_machias_bf &&
 needs check_floorplan flow_channel_group eco_machias_bf &&
   step check_floorplan make check-floorplan CHECK_LEVELS="channel_group machias_bf"
 step reset_x scripts/reset_x_check.sh
+needs mbist eco_machias_bf flow_channel_group &&
+  step mbist scripts/mbist_check.sh -j 2 rtl top partition both
 needs scan_shift_channel_group flow_channel_group &&
   step scan_shift_channel_group scripts/scan_shift_check.sh channel_group $group/6_final.odb
 needs scan_shift_machias_bf eco_machias_bf &&

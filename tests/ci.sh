@@ -214,6 +214,8 @@ step bad_floorplan_wrong_outline bad_floorplan_wrong_outline
 step bad_memory_path_buffer bad_memory_path_buffer
 step reset_x_rtl scripts/reset_x_check.sh
 step bad_reset_x tests/cases/reset_x_bad/run.sh
+step mbist_rtl scripts/mbist_check.sh -o build/ci/mbist rtl
+step bad_mbist tests/cases/mbist_unreported_memory/run.sh
 step scan_shift_channel_group scripts/scan_shift_check.sh channel_group "$group/3_place.odb"
 step bad_scan_shift tests/cases/scan_shift_bad/run.sh
 
