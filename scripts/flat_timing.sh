@@ -49,6 +49,9 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+# Read the func SDC with its case analysis, as sign-off does
+unset FLOW_SCAN_FREE ABSTRACT_VIEW
+
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 mkdir -p "$out"
@@ -71,12 +74,19 @@ fi
 export_level() {
   local level=$1 database=$2
   echo "flat_timing: writing the $level netlist from $database"
+  exported="$exported $level"
+
+  # Give each level only the views of its own cells. A Liberty cell without
+  # a master in the database draws a warning, which would fail the run.
+  local libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+  if [ "$level" = machias_bf ]; then
+    libs="$libs $sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+      $root/build/flow/channel_group/abstract/channel_group_slow.lib"
+  fi
+
   EXPORT_DATABASE=$database EXPORT_NETLIST=$out/$level.v EXPORT_SPEF=$out/${level}_estimate.spef \
-    EXPORT_ESTIMATE=$estimate EXPORT_LIBS="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-      $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-      $sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
-      $root/build/flow/channel_group/abstract/channel_group_slow.lib" \
-    EXPORT_RC=$platform/setRC.tcl \
+    EXPORT_ESTIMATE=$estimate EXPORT_LIBS="$libs" EXPORT_RC=$platform/setRC.tcl \
     openroad -no_init -no_splash -exit /dev/stdin > "$out/${level}_export.log" 2>&1 <<'EOF' || {
 # Load the level
 foreach lib $::env(EXPORT_LIBS) {
@@ -107,6 +117,7 @@ EOF
 }
 
 # Resolve each level to a netlist and its parasitics
+exported=
 top_netlist=$top
 group_netlist=$group
 case $top in
@@ -186,15 +197,48 @@ for pid in "${pids[@]}"; do
   wait "$pid" || status=1
 done
 
+# List the warnings that a session may print, each with its reason
+expected_warnings=(
+  '^Warning 1010: No common period was found between clocks clk_core and clk_fabric\.$'
+)
+warning_reasons=(
+  "clk_core and clk_fabric are asynchronous, and every path between them is bounded by set_max_delay -ignore_clock_latency, which needs no common period"
+)
+
+# Fail on any other warning or error in a log
+check_warnings() {
+  local log=$1 label=$2 pattern index found unexpected
+  local skip=()
+  for pattern in "${expected_warnings[@]}"; do
+    skip+=(-e "$pattern")
+  done
+  for index in "${!expected_warnings[@]}"; do
+    found=$(grep -c -E "${expected_warnings[$index]}" "$log" || true)
+    if [ "$found" -gt 0 ]; then
+      echo "WARNING $label: $found x ${expected_warnings[$index]}, expected: ${warning_reasons[$index]}"
+    fi
+  done
+  unexpected=$(grep -E '^(Warning|Error)|^\[(WARNING|ERROR)' "$log" | grep -v -E "${skip[@]}" || true)
+  if [ -n "$unexpected" ]; then
+    echo "FAIL $label: $(echo "$unexpected" | wc -l) unexpected warnings, see $log"
+    echo "$unexpected" | sort | uniq -c | sort -rn | head -5
+    return 1
+  fi
+}
+
 # Summarize the sessions
 echo
+for level in $exported; do
+  check_warnings "$out/${level}_export.log" "$level export" || status=1
+done
 for corner in $corners; do
   for mode in $modes; do
     log=$out/flat_${mode}_${corner}.log
-    if ! grep -h '^\(RESULT\|BOUNDARY\|CLOCK\|MACRO\|FAIL\|ESTIMATE\)' "$log"; then
+    if ! grep -h '^\(RESULT\|PORTS\|BOUNDARY\|CLOCK\|MACRO\|FAIL\|ESTIMATE\)' "$log"; then
       echo "FAIL $mode at $corner gave no result, see $log"
       status=1
     fi
+    check_warnings "$log" "$mode $corner" || status=1
     grep -h 'took .* s,' "$log" || true
   done
 done

@@ -109,12 +109,21 @@ with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
 set missing {}
+set open_outputs 0
+set unloaded 0
 foreach line [split $annotation "\n"] {
   if {![regexp {^ (\S+)$} $line -> name]} {
     continue
   }
-  if {[get_pins -quiet $name] ne ""} {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
+  set pin [lindex [get_pins -quiet $name] 0]
+  if {$pin ne ""} {
+    # Count an output left open (the tree's dummy loads, clkload*) apart.
+    # Its net is the null object, and -of_objects on that warns once a pin.
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      incr open_outputs
+      continue
+    }
   } elseif {[get_ports -quiet $name] ne ""} {
     set net [get_nets -quiet $name]
   } else {
@@ -129,22 +138,59 @@ foreach line [split $annotation "\n"] {
     [get_ports -quiet -of_objects $net -filter "direction == output"]]
   if {[llength $loads]} {
     lappend missing $name
+  } else {
+    incr unloaded
   }
 }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
   fail "cannot read the parasitic annotation report"
+} elseif {$count != $open_outputs + $unloaded + [llength $missing]} {
+  fail "read $count unannotated drivers, and sorted [expr {$open_outputs + $unloaded + [llength $missing]}]"
 } elseif {[llength $missing]} {
   fail "[llength $missing] loaded nets have no parasitics, first [lindex $missing 0]"
 } else {
-  puts "parasitics: every loaded net annotated ($count drivers without load left out)"
+  puts "parasitics: every loaded net annotated ($open_outputs open outputs and $unloaded drivers without load left out)"
 }
 if {$failures} {
   finish
 }
 
-# Load the mode's constraints with the tree built
+# Count port budgets from the top's own registers
+# The SDC puts its port delays at the mean clock arrival of the registers
+# that it sees (at_mean_arrival). In the top's sign-off the partitions and
+# memories are macros, which that mean leaves out. Here their registers are
+# leaf cells, and counting them moves every core-clock port budget by the
+# partitions' longer tree, so hide them from the helper alone.
+set ::flat_filtered 0
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+  set found [uplevel 1 [list ::sta::flat_all_registers {*}$args]]
+  if {[uplevel 1 {namespace current}] ne "::clock_arrival"} {
+    return $found
+  }
+  incr ::flat_filtered
+  set pins [expr {[lsearch -regexp $args {^-(clock|data|output)_pins$}] >= 0}]
+  set kept {}
+  foreach object $found {
+    set cell [expr {$pins ? [get_cells -of_objects $object] : $object}]
+    if {[regexp {^([^/]+)/} [get_full_name $cell] -> parent] && $parent in $::groups} {
+      continue
+    }
+    if {[get_property [get_property $cell liberty_cell] is_memory]} {
+      continue
+    }
+    lappend kept $object
+  }
+  return $kept
+}
+
+# Load the mode's constraints as sign-off does, with the tree built
 if {!$::env(FLAT_IDEAL)} {
   set ::clock_tree_built 1
+}
+foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE [lindex [split $corner _] 0]] {
+  set ::$name $value
+  set ::env($name) $value
 }
 cd $::env(FLAT_ROOT)
 puts "Reading $::env(FLAT_SDC)"
@@ -165,6 +211,20 @@ sta::set_gated_clk_checks_enabled 1
 
 # Read the top's parasitics again, since the port loads came later
 read_parasitics $::env(FLAT_TOP_SPEF)
+
+# Check where the port budgets count from
+set references [lsort [array names ::clock_arrival::chosen]]
+if {[llength $references] && !$::flat_filtered} {
+  fail "the port budgets were measured with the partitions' registers in"
+}
+foreach key $references {
+  regexp {^([^,]+),(.*)$} $key -> clock pin
+  if {[regexp {^([^/]+)/} $pin -> parent] && $parent in $groups} {
+    fail "port budgets on $clock count from $pin, inside a partition"
+  }
+  puts [format "PORTS %s %s %s from %s, mean arrival %.3f ns" \
+    $mode $corner $clock $pin [mean_clock_arrival $clock]]
+}
 
 # Hand the linked design to another report
 if {$::env(FLAT_REPORT) ne ""} {
