@@ -425,3 +425,45 @@ mbist       core 8.333 ns, fabric 20 ns  ``test_mode`` 0, ``scan_en`` 0, BIST 1
 
 In test mode the reset synchronizers are bypassed, so the reset pins control
 every flop directly, and the clock gates are open while ``scan_en`` is high.
+
+Size plan
+---------
+
+The top ``machias_bf`` holds about 29,800 standard cells of its own, not
+counting the four partitions and its three memories. The earlier estimate of
+14,000 is replaced by the count below, taken unit by unit from a synthesis of
+the top with its own flow settings (hierarchical, ABC area script, slow-corner
+Liberty, the partition as a black box from its views) on the RTL of commit
+``6405785``.
+
+=============================== ========================= ====== ======
+Unit                            Largest content           Flops  Cells
+=============================== ========================= ====== ======
+Register file (``u_regs``)      angle table, read muxes   1,302  9,513
+Compound accumulator            weighting, bank adders    713    6,306
+Motion estimator                multiplier, divider       807    6,246
+Line buffer                     48 pixels                 780    2,539
+Sequencer                       transmit delay, seeds     358    1,433
+MBIST controller                fail addresses            327    1,266
+Frame output                    five 64-bit entries       421    1,157
+Pixel sum                       adders, saturation        203    959
+AHB slave                       held request              104    262
+Broadcast stage                 launch flops              82     89
+Reset and interrupt syncs, top                            6      28
+Total                                                     5,103  29,798
+=============================== ========================= ====== ======
+
+Most of the flops follow directly from the function. The angle table holds
+16 x 3 x 24 = 1,152 bits, the line buffer 48 x 16 = 768, the frame output
+6 x 64 = 384 with its output register, and the estimator's reference window
+4 x 64 = 256. The register file is the largest unit because the angle table
+is held in flops, each with its own write enable, and is read through two
+16-way multiplexers, one for the sequencer's load at each accepted event and
+one for firmware reads. In single-unit syntheses the table accounts for about
+8,400 of the register file's 9,577 cells.
+
+The specification's limit for the top is 28,000 cells. The sign-off counts
+the synthesized netlist without buffers and tie cells against it and fails
+above 1.5 times the limit. It counts 27,706 cells on the synthesis above.
+You get the totals by kind from ``make cells-machias_bf`` and the split by
+unit from the per-module statistics of the same synthesis.
