@@ -70,12 +70,12 @@ Each partition receives one stream (``rx0`` to ``rx3`` at the top, ``rx_*``
 at the partition) carrying its 16 channels. A sample period is two beats on
 two of its three cycles:
 
-======= =========== ==============================================
+======= ============ ==============================================
 Beat    ``rx_first`` ``rx_data[16k+15:16k]``, k = 0 to 7
-======= =========== ==============================================
-first   1           channel k of the partition
-second  0           channel 8 + k of the partition
-======= =========== ==============================================
+======= ============ ==============================================
+first   1            channel k of the partition
+second  0            channel 8 + k of the partition
+======= ============ ==============================================
 
 A beat is a cycle with ``rx_valid`` high. Samples are signed 16-bit values.
 Global channel ``c`` is local channel ``c mod 16`` of partition ``c / 16``.
