@@ -111,6 +111,9 @@ utilization:
 signoff:
 	scripts/signoff_all.sh
 
+# Hand-off views and pin order tables
+include flow/views.mk
+
 # Continuous integration checks
 .PHONY: ci
 ci:

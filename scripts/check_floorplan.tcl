@@ -324,6 +324,65 @@ if {$wrong == 0} {
   pass "all [llength [$block getBTerms]] pins on their edges"
 }
 
+# Pin order: the committed table against the layout
+puts "Checking the pin order table"
+source [file join [file dirname [info script]] pin_order.tcl]
+proc compare_pins {label rows table} {
+  set wrong 0
+  set layout {}
+  foreach row $rows {
+    dict set layout [lindex $row 0] [lrange $row 1 end]
+  }
+  dict for {name entry} $table {
+    if {![dict exists $layout $name]} {
+      fail "pin table lists $name, which the $label layout lacks"
+      incr wrong
+    } elseif {[dict get $layout $name] ne $entry} {
+      fail "pin table has $name at {$entry}, the $label layout at {[dict get $layout $name]}"
+      incr wrong
+    }
+  }
+  dict for {name entry} $layout {
+    if {![dict exists $table $name]} {
+      fail "pin table lacks $name ({$entry} in the $label layout)"
+      incr wrong
+    }
+  }
+  if {$wrong == 0} {
+    pass "pin table matches the $label layout ([dict size $table] pins)"
+  }
+}
+set pin_table {}
+if {![info exists ::env(CHECK_PINS)] || [catch {open $::env(CHECK_PINS)} channel]} {
+  fail "cannot read the pin table [expr {[info exists ::env(CHECK_PINS)] ? $::env(CHECK_PINS) : {(CHECK_PINS unset)}}]"
+} else {
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin\t*" $line] || $line eq ""} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 5} {
+      fail "cannot read this line of the pin table: $line"
+      continue
+    }
+    dict set pin_table [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $channel
+  if {![dict size $pin_table]} {
+    fail "the pin table $::env(CHECK_PINS) lists no pin"
+  } else {
+    compare_pins placed [pin_rows $block] $pin_table
+    if {[info exists ::env(CHECK_ROUTED)] && [file exists $::env(CHECK_ROUTED)]} {
+      set routed_db [odb::dbDatabase_create]
+      odb::read_db $routed_db $::env(CHECK_ROUTED)
+      compare_pins routed [pin_rows [[$routed_db getChip] getBlock]] $pin_table
+      odb::dbDatabase_destroy $routed_db
+    } else {
+      puts "No routed layout yet, so the pin table was compared with the placed layout only"
+    }
+  }
+}
+
 # Keep-out: no cell, and no wire below TopMetal2, inside it
 if {[dict exists $settings KEEPOUT_AREA]} {
   puts "Checking the keep-out"

@@ -106,6 +106,14 @@ needs scan_shift_machias_bf eco_machias_bf &&
 needs bad_scan_shift_machias_bf eco_machias_bf &&
   step bad_scan_shift_machias_bf tests/cases/scan_shift_top_cut/run.sh $top/6_final.odb build/flow/channel_group/views/6_final.v
 
+# Partition port budgets against the flat run's boundary arrivals
+needs port_budgets signoff_channel_group signoff_machias_bf && step port_budgets scripts/port_budget_report.sh
+needs bad_port_budget_tight signoff_channel_group signoff_machias_bf &&
+  step bad_port_budget_tight tests/cases/port_budget_tight/run.sh
+
+# Hand-off views of both levels
+needs views eco_machias_bf flow_channel_group && step views make views
+
 if [ $failed -eq 0 ]; then
   echo "signoff_all: every step passed" | tee -a "$summary"
 else

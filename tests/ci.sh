@@ -172,6 +172,13 @@ bad_floorplan_moved_pin() {
       scripts/check_floorplan.sh channel_group
 }
 
+bad_floorplan_pin_order() {
+  CASE_INPUT=doc/pins/channel_group.tsv CASE_OUTPUT=$cases/swapped_pins.tsv \
+    openroad -no_init -no_splash -exit tests/cases/floorplan_pin_order/swap_pins.tcl &&
+    CHECK_PINS=$cases/swapped_pins.tsv expect_failure "FAIL pin table has sum_valid at" \
+      scripts/check_floorplan.sh channel_group
+}
+
 bad_floorplan_wrong_outline() {
   CHECK_CONFIG=tests/cases/floorplan_wrong_outline/config.mk expect_failure "FAIL the placed core .* differs from CORE_AREA" \
     scripts/check_floorplan.sh channel_group
@@ -211,6 +218,7 @@ step check_floorplan make check-floorplan
 step memory_paths make memory-paths
 step bad_floorplan_moved_pin bad_floorplan_moved_pin
 step bad_floorplan_wrong_outline bad_floorplan_wrong_outline
+step bad_floorplan_pin_order bad_floorplan_pin_order
 step bad_memory_path_buffer bad_memory_path_buffer
 step reset_x_rtl scripts/reset_x_check.sh
 step bad_reset_x tests/cases/reset_x_bad/run.sh
