@@ -122,6 +122,106 @@ foreach group {u_group0 u_group1 u_group2 u_group3} {
   }
 }
 
+# Report the registers on paths to and from the ports
+# Port budgets count from each clock's mean arrival at all its registers, so
+# the registers that launch or capture at a port are measured against that
+# mean. Paths into asynchronous set and reset pins are left out.
+proc clock_of {object} {
+  if {[catch {get_name $object} name]} {
+    return $object
+  }
+  return $name
+}
+
+proc port_registers {clock} {
+  set pins {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {[clock_of [get_property $path endpoint_clock]] ne $clock
+        || [regexp {(RESET|SET)_B$} [get_full_name $pin]]} {
+      continue
+    }
+    lappend pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {[get_ports -quiet [get_full_name $pin]] ne ""
+        || [clock_of [get_property $path startpoint_clock]] ne $clock} {
+      continue
+    }
+    lappend pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  }
+  set unique {}
+  foreach pin $pins {
+    if {$pin ne ""} {
+      dict set unique [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $unique]
+}
+
+puts "\nRegisters on port paths against the clock's mean arrival at all its registers"
+puts "(arrival midway between early and late, as the port budgets count it)"
+foreach clock {clk_core clk_fabric} {
+  set pins [port_registers $clock]
+  if {![llength $pins]} {
+    fail "$clock: no register on a port path"
+    continue
+  }
+  if {[catch {mean_clock_arrival $clock} mean]} {
+    fail "$clock: no mean clock arrival: $mean"
+    continue
+  }
+  set rows {}
+  foreach row [arrivals $pins] {
+    lassign $row name late early
+    lappend rows [list $name [expr {($late + $early) / 2.0}] [level_of $name]]
+  }
+  if {[llength $rows] != [llength $pins]} {
+    set known {}
+    foreach row $rows {
+      dict set known [lindex $row 0] 1
+    }
+    set missing {}
+    foreach pin $pins {
+      if {![dict exists $known [get_full_name $pin]]} {
+        lappend missing [get_full_name $pin]
+      }
+    }
+    fail "$clock: [llength $missing] port registers have no clock arrival, first [lindex $missing 0]"
+  }
+  if {![llength $rows]} {
+    continue
+  }
+  set middles [lmap row $rows {lindex $row 1}]
+  set worst [lindex [lsort -real -decreasing -index 1 [lmap row $rows {list [lindex $row 0] [expr {abs([lindex $row 1] - $mean)}]}]] 0]
+  set levels [lsort -unique [lmap row $rows {lindex $row 2}]]
+  puts [format "CLOCK %s %s %-24s pins %5d  arrival min %.3f max %.3f  mean of all %.3f  farthest %.3f ns (%s), levels %s" \
+    $mode $corner "port registers, $clock" [llength $rows] [tcl::mathfunc::min {*}$middles] \
+    [tcl::mathfunc::max {*}$middles] $mean [lindex $worst 1] [lindex $worst 0] [join $levels ,]]
+
+  # Measure the top's own port registers against the mean of the top's flops, as the top alone is signed off
+  set top_rows [lsearch -all -inline -exact -index 2 $rows top]
+  set flops {}
+  if {[dict exists $top_clocks $clock]} {
+    foreach row [dict get $top_clocks $clock] {
+      if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects [lindex $row 3]] ref_name]]} {
+        lappend flops [expr {([lindex $row 1] + [lindex $row 2]) / 2.0}]
+      }
+    }
+  }
+  if {![llength $top_rows] || ![llength $flops]} {
+    fail "$clock: no top-level port register or top-level flop"
+    continue
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  set worst [lindex [lsort -real -decreasing -index 1 [lmap row $top_rows {list [lindex $row 0] [expr {abs([lindex $row 1] - $top_mean)}]}]] 0]
+  puts [format "CLOCK %s %s %-24s pins %5d  mean of the top's flops %.3f  farthest %.3f ns (%s)" \
+    $mode $corner "top port registers, $clock" [llength $top_rows] $top_mean [lindex $worst 1] [lindex $worst 0]]
+}
+
 # Report each macro against the flops on its own pins
 puts "\nEach macro against the flops on its address, data, enable and read data pins"
 puts "(advance = mean late arrival of those flops less the macro's, target about 1 ns)"
