@@ -461,10 +461,21 @@ its chain's flops (10 ns in the shift mode).
 Power grid
 ----------
 
-The partition's grid has Metal1 rails (0.44 um) under the cell rows and
-vertical TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, joined to the
-rails by stacked vias. The TopMetal1 straps are the partition's supply pins,
-and the top joins them from its TopMetal2 straps with vias only.
+The partition's grid has three layers. Metal1 rails (0.44 um) run under the
+cell rows, horizontal Metal5 straps cross the logic, and vertical TopMetal1
+straps, 2.2 um wide at a pitch of 75.6 um, join the rails by stacked vias.
+The TopMetal1 straps are the partition's supply pins, and the top joins them
+from its TopMetal2 straps with vias only.
+
+The Metal5 straps over the logic are 2.2 um wide at a pitch of 75.6 um for
+each net, with the VSS strap 37.8 um (10 rows) above the VDD strap. Each
+strap is centred in a cell row, 1.89 um from the rails on either side, so it
+covers no rail and keeps 0.48 um from the Metal5 landing of every rail's
+stacked via. The straps join the TopMetal1 straps where they cross, so the
+two layers form a mesh with square cells of 75.6 um. Note that the straps
+never touch a rail. A strap laid over a rail makes the grid generator drop
+that rail's stacked vias and stop with an unconnected channel (PDN-0178,
+PDN-0179), and it makes no vias between parallel Metal1 and Metal5 shapes.
 
 The memories' supplies (VDD!, VDDARRAY! and VSS!) are vertical Metal4 stripes
 across the macro. VDD! covers only the 38.8 um periphery band at the pin
@@ -472,20 +483,6 @@ edge, and VDDARRAY! the array above it. Horizontal Metal5 straps 2.2 um wide
 at a pitch of 18.9 um therefore cross the macros, so that at least one VDD
 strap lands on the periphery band in either orientation, and they join the
 TopMetal1 straps above.
-
-The statement of work puts the partition's grid on Metal5 and TopMetal1, and
-here Metal5 stays over the memories. Horizontal Metal5 straps over the logic
-run parallel to the Metal1 rails, so they connect only the rails right under
-them, and every other rail still needs its stacked via up to TopMetal1
-through the Metal5 level. Straps at a pitch of 75.6 um, each centred on a
-rail of its own net (offset 2.68 um, 31.82 um between the VDD and VSS
-straps), so that no stack of the other net falls under them, were tried on
-the floorplan. The grid generator still reported an unconnected Metal1
-channel 15.56 um high around every strap (PDN-0178) and stopped with
-PDN-0179, as the first grid with Metal5 over the logic had done. The
-working grid was therefore kept. Its Metal5 straps cross every memory's
-Metal4 supply pins, as the statement of work asks, and the logic's rails
-reach TopMetal1 directly.
 
 The top adds horizontal TopMetal2 straps 4.0 um wide at 75.6 um pitch, the
 chip's power, which carry its supply pins. Its own TopMetal1 straps and the
@@ -495,6 +492,90 @@ Signals route on Metal2 to Metal5 in the partition and up to TopMetal1 at the
 top. Both levels put every signal layer on the cells' grid (0.48 um across,
 0.42 um up) and reserve 65% of Metal2, 50% of Metal3 and 15% above for global
 routing.
+
+Cost and effect of the Metal5 straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each strap blocks six Metal5 tracks (0.42 um pitch, 0.24 um spacing to a
+wide strap), so a pair takes 12 of the 180 tracks in every 75.6 um over the
+logic. The global router reports 6.3% less Metal5 capacity. The table
+compares the partition of signoff-all-1 with run m5-grid-1, which rebuilt it
+from the floorplan to GDS with only the grid changed. The grid generator
+reported no warning in either run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-all-1
+     - m5-grid-1
+   * - Metal5 resources at global route (derated)
+     - 295,477
+     - 276,759
+   * - Metal5 usage
+     - 12.0%
+     - 13.2%
+   * - Overflow, every layer
+     - 0
+     - 0
+   * - Global route wire length
+     - 2,159,092 um
+     - 2,202,343 um
+   * - Setup WNS / TNS at global route
+     - -0.049 / -0.081 ns
+     - -0.011 / -0.011 ns
+   * - Hold WNS at global route
+     - -0.027 ns
+     - +0.053 ns
+   * - Setup / hold WNS in the flow's final report
+     - +0.328 / -0.004 ns
+     - +0.233 / +0.018 ns
+   * - Routed wire length
+     - 1,656,831 um
+     - 1,697,840 um
+   * - Router violations after routing
+     - 0
+     - 0
+
+The placer's own wire length estimate rose by 1.7% between the two runs, so
+most of the 2.0% at global route and 2.5% after routing comes from a
+different placement rather than from detours around the straps.
+
+The straps do not lower the static drop inside the partition. The rails are
+fed only at their TopMetal1 crossings, as before, and the worst drop lies on
+rail ends between the memories and the first TopMetal1 strap. You should
+expect the straps to help only at the top, where TopMetal2 feeds the
+TopMetal1 straps at 75.6 um intervals and the Metal5 straps spread current
+between them. The sign-off check feeds every TopMetal1 pin along its whole
+length and reads the workload's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop
+     - signoff-all-1
+     - m5-grid-1
+   * - Power of the workload
+     - 23.9 mW
+     - 24.2 mW
+   * - VDD worst drop
+     - 0.90 mV (0.07%)
+     - 1.02 mV (0.08%)
+   * - VSS worst drop
+     - 1.37 mV (0.11%)
+     - 1.02 mV (0.09%)
+
+The change comes from the different placement.
+With one placement (the global-routed database of signoff-all-1) and only the
+grid rebuilt, OpenROAD's analyze_power_grid gave the same worst drop for
+both grids: 3.86 and 3.87 mV on VDD, 6.90 mV on VSS (0.32% and 0.58%). That
+comparison is an estimate, at the typical corner with vectorless activity
+(88.8 mW) and placement parasitics.
+
+The kit's DRC decks on m5-grid-1 ran the main, front-end and back-end rules
+with no marker. The maximal deck had not finished after 48 minutes when the
+run was stopped, so Metal5 spacing and density over the logic wait for the
+next complete run.
 
 Scan
 ----
