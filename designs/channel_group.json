@@ -50,6 +50,7 @@
       "tests/cases/workload",
       "tests/cases/frames",
       "tests/cases/capture",
+      "tests/cases/late_beats",
       "tests/cases/single",
       "tests/cases/signed_seeds"
     ],

@@ -906,15 +906,16 @@ module machias_bf_tb;
     finish_run();
   endtask
 
-  // Capture errors: a stream that stops, one that starts mid-pair, a skewed one
-  task automatic run_capture_errors();
+  // Play every event of a case, checking capture_error after each capture
+  task automatic play_capture_case(input string name);
     int error_expected;
-    watchdog_limit = 90000;
-    start_up();
-    load_case("capture");
-    load_setup("capture", 1'b0, 1'b0);
-    expect_frame("capture", 0, 1'b0);
-    for (int n = 0; n < expected("events", 3); n++) begin
+    int frames_before;
+    frames_before = frames_received;
+    load_case(name);
+    if (!expect_table.exists("events") || !expect_table.exists("frames")) fail({"case ", name, " has no expect.txt counts"});
+    load_setup(name, 1'b0, 1'b0);
+    for (int f = 0; f < expected("frames", 1); f++) expect_frame(name, f, 1'b0);
+    for (int n = 0; n < expected("events", 1); n++) begin
       if (n > 0) wait_angle_idle(20000);
       clear_status();
       play_event(n);
@@ -923,7 +924,19 @@ module machias_bf_tb;
       if (error_expected != 0) check_status(6'h1 << CAPTURE_ERROR, 6'h1 << OVERRUN, $sformatf("after faulty capture %0d", n));
       else check_status(6'h0, (6'h1 << OVERRUN) | (6'h1 << CAPTURE_ERROR), $sformatf("after capture %0d", n));
     end
-    wait_frames(1, 40000);
+    wait_frames(frames_before + expected("frames", 1), 40000);
+  endtask
+
+  // Capture errors: a stream that stops, one that starts mid-pair, a skewed one,
+  // then clean streams on late legal beat timing
+  task automatic run_capture_errors();
+    watchdog_limit = 130000;
+    start_up();
+    play_capture_case("capture");
+
+    // Legal late beats: sample 0 one or two cycles after cap_start, and
+    // second beats in the third cycle of their period, with no error
+    play_capture_case("late_beats");
 
     // Drop one second beat alone, which opens a frame that is never drained
     load_case("single");
