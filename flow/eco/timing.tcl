@@ -107,19 +107,12 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 }
 set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / double([llength $core_arrivals])}]
 
-# Find the registers on paths from data inputs and to data outputs
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![regexp {^(scan_|test_mode)} [get_name $port]]} {
-    lappend data_inputs $port
-  }
-}
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_name $port]]} {
-    lappend data_outputs $port
-  }
-}
+# Find the registers on paths from the inputs and to the outputs. The
+# outputs include scan_out, whose last chain flops sign-off counts too
+# (u_regs/seed_write_data[63] was 0.53 ns early in signoff-all-2).
+set data_inputs [all_inputs -no_clocks]
+set data_outputs [all_outputs]
+
 # Trace them in functional mode, as sign-off's func mode does, so that
 # scan paths through the partitions don't count
 set_case_analysis 0 [get_ports {scan_en test_mode}]
