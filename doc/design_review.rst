@@ -186,3 +186,92 @@ Second review
        reset lets the core finish.
      - ``reset_min``: fabric reset in each cycle of a write; the entry
        holds its old or new value and no other entry changes.
+
+Closure review
+--------------
+
+The first complete run of ``make signoff`` (signoff-all-1) was read class by
+class against its reports, the placement of the cells on its worst paths and
+its layout picture. Each finding below names the run or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - One read-modify-write adder served both compound banks and stood
+       beside bank 0, so bank 1's carry crossed 1.1 mm of wire and back:
+       setup -0.013 ns on ``g_bank[1].captured[48]`` to
+       ``write_data[60]``.
+     - serious
+     - Each bank adds its own captured word at its own pins.
+     - signoff-all-2: setup +0.145 ns at the slow corner, before and after
+       the ECO; ``runs/closure_1.rst``.
+   * - C2
+     - Free leaves were balanced against gated ones on placement
+       parasitics, and on the extraction ``u_sequencer/tx_last_q`` came
+       0.703 ns ahead of the mean of the core registers.
+     - serious
+     - The timing ECO delays each port register that is more than 0.3 ns
+       early, measured on sign-off's extraction, and counts the last flops
+       of the scan chains as sign-off does.
+     - signoff-all-2: 0.530 ns (1 of 115 over, a chain's last flop, which
+       the ECO of that run did not count); open in ``signoff/pending``.
+   * - C3
+     - The top's tree is 4.7 to 5.7 ns long, with 422 delay cells, and
+       every branch leaves at the port, so 5% derates act on all of it.
+     - serious
+     - A trunk to a hub above the partition row with equal partition feeds
+       removed every delay cell but left port skew at 0.80 ns, because the
+       frame output's gated flops hang 1 ns late under one leaf. Their gates
+       need cloning. The hook was not adopted.
+     - clock-1 in ``runs/closure_1.rst``; open.
+   * - C4
+     - Flat timing read -0.117 ns on ``u_frame_output/beat_count``: its port
+       budgets counted from a partition register, because the mean clock
+       arrival took in the partitions' registers. Its 2,500 NULL warnings
+       came from its own annotation check.
+     - moderate
+     - Port budgets count from the top's own registers, as in the top's
+       sign-off, and the run fails on any unexplained warning.
+     - flat-2 and signoff-all-2 (setup +0.145 ns, hold +0.005 ns);
+       ``flat_unexpected_warning``, ``flat_port_reference``.
+   * - C5
+     - The partition's grid had Metal5 only over the memories.
+     - moderate
+     - Metal5 straps centred in cell rows over the logic join TopMetal1.
+     - m5-grid-1: no overflow, no router violation, IR 0.08% and 0.09%; the
+       maximal DRC deck did not finish; not yet in a complete run.
+   * - C6
+     - The planned top size of 14,000 cells was wrong by half.
+     - minor
+     - The specification's size plan gives 29,798 cells by unit. The angle
+       table's two read multiplexers and its per-bit enables take most of
+       the register file; a change that shares one multiplexer, gates the
+       table words and drops an unused copy of the seed's low half would
+       save about 4,500 cells, and is not applied.
+     - ``doc/specification.rst`` (Size plan).
+   * - C7
+     - At a release the top bench alone catches 25 of 30 partition mutants.
+     - moderate
+     - A capture case with late first beats and status checks after each
+       capture. The five survivors cannot be told apart at the top's ports.
+     - ``late_beats`` in the ``capture_errors`` run; open.
+   * - C8
+     - The top's DRC ran the main rules only.
+     - moderate
+     - ``scripts/drc_extra_rules.sh`` runs the extra rules alone, two decks
+       at a time.
+     - see the README for its result.
+   * - C9
+     - The flat boundary arrivals break the partition's own port budgets:
+       hold delay cells on ``rx0_first`` at the top and a 3.5 ns path from
+       ``cap_error``, although the flat paths meet.
+     - moderate
+     - None yet.
+     - ``scripts/port_budget_report.sh``; open.

@@ -684,7 +684,11 @@ a 1.5 ns memory lead, split nets, ``runs/machias_bf_route2.rst``) and the
 end of the repair's rebuffer strings (``runs/machias_bf_strings.rst``)
 took the top built from the frozen RTL through ``make signoff`` with hold
 met at every corner and one setup endpoint at -0.013 ns
-(``runs/signoff_all_1.rst``). The pending list holds what is still missed.
+(``runs/signoff_all_1.rst``). That endpoint was bank 1's read-modify-write,
+whose shared adder stood beside bank 0. With an adder for each bank, and
+early port registers delayed by the ECO, signoff-all-2 met setup at
++0.145 ns and hold at +0.056 ns, and left port skew at 0.530 ns
+(``runs/closure_1.rst``). The pending list holds what is still missed.
 
 Routed partition
 ----------------

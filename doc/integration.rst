@@ -6,9 +6,10 @@ IHP SG13G2. It holds four placed instances of the hardened partition
 ``channel_group`` (1,280 x 1,364.58 um each) in a row along its south edge,
 three SRAMs of its own, and the MBIST controller for all 19 SRAMs. Signals
 route up to TopMetal1 inside the block, and TopMetal2 carries its power.
-The block is not signed off. Its last complete run, signoff-all-1, left
-setup at -0.013 ns on one endpoint at the slow corner and the port skew at
-0.703 ns against 0.5 ns (MACHIAS-BF, What is open).
+The block is not signed off. The views below were built from signoff-all-1,
+which left setup at -0.013 ns on one endpoint at the slow corner and the
+port skew at 0.703 ns against 0.5 ns. The later run signoff-all-2 met setup
+(+0.145 ns) and left port skew at 0.530 ns (MACHIAS-BF, What is open).
 
 Every figure in this guide comes from signoff-all-1 unless its run is named.
 The views were built from that run's layouts and extractions.
@@ -388,9 +389,8 @@ What the chip must add
 What was not checked
 --------------------
 
-* The top misses setup by 0.013 ns on one endpoint and port skew by
-  0.203 ns in signoff-all-1, and flat timing reads -0.117 ns on
-  ``u_frame_output/beat_count``.
+* The top misses port skew by 0.030 ns in signoff-all-2. The views were
+  not rebuilt from that run.
 * The partition port budgets are not met by the top, as shown above.
 * The timing models and abstracts were not compared with the layout, and the
   top's timing models rest on the partition's models.

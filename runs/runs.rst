@@ -253,3 +253,82 @@ it has one, is the file named in the last column.
      - router 0
      - 4 cells sized
      - ``signoff_all_1.rst``
+   * - eco-5
+     - ``2cc8443`` on signoff-all-1's top
+     - machias_bf
+     - timing ECO with port register delays, to GDS, no sign-off
+     - +0.020 (ECO report)
+     - 0
+     - +0.061
+     - 0
+     - router 0
+     - 8 port registers delayed by 16 cells
+     - ``closure_1.rst``
+   * - clock-1
+     - clock hook of a working tree of ``7df305a`` on signoff-all-1's
+       placement
+     - machias_bf
+     - global route, tree from the data flow (not adopted)
+     - +0.189 (grt repair, estimate)
+     - 0
+     - +0.036 (fast, estimate)
+     - 0
+     - not routed
+     - 0 delay cells in the tree (422 before); port skew 0.80 ns estimated
+     - ``closure_1.rst``
+   * - m5-grid-1
+     - working tree of ``7df305a`` with the grid of ``589b196``
+     - channel_group
+     - GDS, sign-off grid, routing, power and IR only
+     - +0.233 (flow report)
+     - 0
+     - +0.018 (flow report)
+     - 0
+     - router 0, maximal deck unfinished
+     - IR 0.08% VDD, 0.09% VSS
+     - ``closure_1.rst``
+   * - flat-2
+     - ``16b3407`` on signoff-all-1
+     - both, flat
+     - flat timing with the top's port references
+     - -0.013
+     - -0.013
+     - +0.005 (fast)
+     -
+     -
+     -
+     - ``flat_ports_warnings.rst``
+   * - signoff-all-2
+     - working checkout of ``f85b220``, stages from ``6405785``
+     - channel_group
+     - GDS and full sign-off, SIGNOFF PASS
+     - +0.221
+     - 0
+     - +0.005 (fast)
+     - 0
+     - 0
+     - 466,615 um2 cells, 61.9%
+     - ``closure_1.rst``
+   * - signoff-all-2
+     - working checkout of ``f85b220``, stages from ``6405785``
+     - machias_bf
+     - GDS, ECO and full sign-off, SIGNOFF FAIL (port skew 0.530 ns, a stale
+       pending row)
+     - +0.145
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0 (router and main rules)
+     - 743,948 um2 cells, 51.7%
+     - ``closure_1.rst``
+   * - signoff-all-2
+     - working checkout of ``f85b220``, flat script of ``16b3407``
+     - both, flat
+     - flat timing on the run's layouts and extractions
+     - +0.145
+     - 0
+     - +0.005 (fast)
+     -
+     -
+     -
+     - ``closure_1.rst``
