@@ -15,16 +15,16 @@ channel_group,timed_endpoints,34758
 channel_group,wire_length_um,1.65683e+06
 machias_bf,bench_angle_cycles,16444
 machias_bf,bench_mbist_cycles,5147
-machias_bf,cell_area_um2,744000
+machias_bf,cell_area_um2,743948
 machias_bf,core_area_um2,1.56372e+07
 machias_bf,die_area_um2,1.58183e+07
-machias_bf,excepted_endpoints,18132
+machias_bf,excepted_endpoints,18124
 machias_bf,exceptions,31
-machias_bf,hold_slack_ns,0.061369
+machias_bf,hold_slack_ns,0.055917
 machias_bf,max_delays_ns,68.333
 machias_bf,period_ns,8.333
-machias_bf,power_mw,130.812
-machias_bf,setup_slack_ns,-0.013067
-machias_bf,synth_cells,29211
-machias_bf,timed_endpoints,50318
-machias_bf,wire_length_um,3.28174e+06
+machias_bf,power_mw,130.002
+machias_bf,setup_slack_ns,0.145409
+machias_bf,synth_cells,29798
+machias_bf,timed_endpoints,50314
+machias_bf,wire_length_um,3.26553e+06
