@@ -231,6 +231,11 @@ Other checks of the round
    * - Top size by unit
      - 29,798 cells at ``6405785`` (sign-off count 27,706)
      - ``doc/specification.rst`` (Size plan)
-   * - Partition port budgets against flat arrivals (views-1)
-     - fail: receive -1.698 ns, top inputs -1.152 ns, scan -1.777 ns
+   * - Partition port budgets against flat arrivals
+     - fail on signoff-all-1 (receive -1.698 ns, the top's inputs -1.152 ns,
+       scan -1.777 ns) and on signoff-all-2 (receive -1.492 ns and
+       -0.167 ns, scan in shift -1.892 ns; the top's inputs pass)
      - ``doc/integration.rst``
+   * - MBIST on every memory, signoff-all-2's netlists
+     - 19 of 19 pass and report a planted fault in all four views
+     - ``scripts/mbist_check.sh``
