@@ -221,7 +221,8 @@ its layout picture. Each finding below names the run or test that shows it.
        early, measured on sign-off's extraction, and counts the last flops
        of the scan chains as sign-off does.
      - signoff-all-2: 0.530 ns (1 of 115 over, a chain's last flop, which
-       the ECO of that run did not count); open in ``signoff/pending``.
+       the ECO of that run did not count); eco-6 with the chains' last flops
+       counted: 0.444 ns in a partial sign-off run.
    * - C3
      - The top's tree is 4.7 to 5.7 ns long, with 422 delay cells, and
        every branch leaves at the port, so 5% derates act on all of it.

@@ -208,6 +208,36 @@ ports:
 The partition's port bench catches 28 of 30 (20 of 20 control) in a normal
 run. The bar at a release stays open.
 
+Port skew with the scan chains' last flops (eco-6)
+--------------------------------------------------
+
+The ECO of ``f9405c0``, which counts the last flops of the scan chains, was
+run again on signoff-all-2's routed top (its own clone, the run's extraction
+reused, 6 threads, 1,025 s), and sign-off then ran its parasitics, slack,
+clocks and electrical checks on the result. The ECO listed 117 port
+registers and delayed 9 of them with 18 cells, ``u_regs/seed_write_data[63]``
+among them. Port skew passed at every corner::
+
+   pass port_skew/func/slow_1p08V_125C/clk_core 0.44379 ns (at most 0.5), u_compound/u_frame_output/frame_data[56]$_DFF_PN0_/CLK at 5.861, mean 5.418; 0 of 115 port registers over
+   fail pending/port_skew/*: nothing fails under the pending row machias_bf:clocks:port_skew/*: remove the row
+
+Setup stayed at +0.145 ns and hold at +0.056 ns, and electrical passed. The
+pending row is therefore gone. The late end is now the frame output's gated
+flops, 0.444 ns after the mean, so 56 ps of margin is left. This was a
+partial sign-off run: the layout's other checks (DRC, LVS, IR and the rest)
+were not run on eco-6.
+
+Extra DRC rules on the top
+--------------------------
+
+``scripts/drc_extra_rules.sh 2`` was started on signoff-all-2's top after the
+run's own checks ended. Sign-off streams the checked GDS (373 MB), then runs
+the main deck in tiles and the extra decks, two at a time. After 20 minutes
+the maximal deck held 10 GB and had not finished, and the run was stopped so
+that the ECO check below had the memory. No result came out of it, so the
+extra rules remain unchecked on the top. The next attempt should run alone on
+the machine, at the start of a session.
+
 Other checks of the round
 -------------------------
 

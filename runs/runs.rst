@@ -332,3 +332,15 @@ it has one, is the file named in the last column.
      -
      -
      - ``closure_1.rst``
+   * - eco-6
+     - ``f9405c0`` on signoff-all-2's top
+     - machias_bf
+     - timing ECO to GDS, partial sign-off (parasitics, slack, clocks,
+       electrical)
+     - +0.145
+     - 0
+     - +0.056 (fast)
+     - 0
+     - router 0
+     - 9 port registers delayed by 18 cells; port skew 0.444 ns
+     - ``closure_1.rst``
