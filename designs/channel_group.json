@@ -25,51 +25,28 @@
     "sync": true
   },
   "bench": {
-    "top": "machias_bf_tb",
+    "top": "channel_group_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
-      "rtl/sram_64x64.sv",
-      "rtl/broadcast_stage.sv",
-      "rtl/pixel_sum.sv",
-      "rtl/line_buffer.sv",
-      "rtl/motion_estimator.sv",
-      "rtl/compound_accumulator.sv",
-      "rtl/frame_output.sv",
-      "rtl/compound_path.sv",
-      "rtl/ahb_slave.sv",
-      "rtl/register_file.sv",
-      "rtl/mbist_controller.sv",
-      "rtl/sequencer.sv",
-      "rtl/machias_bf.sv",
       "tb/machias_bf_tb_pkg.sv",
-      "tb/machias_bf_tb.sv"
+      "tb/channel_group_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/workload",
-      "tests/cases/frames",
-      "tests/cases/capture",
-      "tests/cases/late_beats",
-      "tests/cases/single",
-      "tests/cases/signed_seeds"
+      "tests/cases/group"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload",
-      "+test=frames",
+      "+test=lines",
+      "+test=ports",
       "+test=capture_errors",
-      "+test=seed_change",
-      "+test=mbist",
-      "+test=mbist_fault +fault=u_group2.u_mem1 +fault_index=9 +fault_address=300 +fault_bit=17 +fault_value=1",
-      "+test=mbist_fault +fault=u_seed_mem +fault_index=18 +fault_address=37 +fault_bit=60 +fault_value=0",
-      "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset",
       "+test=reset_min +seed=1",
-      "+test=arbiter",
-      "+test=reset_min +seed=2"
+      "+test=reset_min +seed=2",
+      "+test=mbist",
+      "+test=mbist_fault +fault=u_mem1 +fault_index=1 +fault_address=300 +fault_bit=17 +fault_value=1",
+      "+test=mbist_fault +fault=u_mem2 +fault_index=2 +fault_address=37 +fault_bit=60 +fault_value=0"
     ]
   },
   "spec": "doc/specification.rst",

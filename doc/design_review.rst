@@ -5,8 +5,9 @@ The plan of MACHIAS-BF was reviewed before design work against the statement
 of work by readers who had no part in it. Each finding below is a fault that
 was shown with a concrete failing case. The table gives the case, its
 severity, the fix that the specification now carries, and the test or run
-that covers it. Test names are runs of the top-level testbench (``+test=``);
-run names refer to the records in ``runs/``.
+that covers it. Test names are runs of the top-level testbench (``+test=``)
+unless a row names the channel group testbench; run names refer to the
+records in ``runs/``.
 
 Plan review
 -----------
@@ -260,9 +261,11 @@ its layout picture. Each finding below names the run or test that shows it.
    * - C7
      - At a release the top bench alone catches 25 of 30 partition mutants.
      - moderate
-     - A capture case with late first beats and status checks after each
-       capture. The five survivors cannot be told apart at the top's ports.
-     - ``late_beats`` in the ``capture_errors`` run; open.
+     - The partition has a testbench of its own as its main bench, which
+       drives its ports alone: workload, lines, ports, capture errors,
+       resets and MBIST with planted faults, from cases that the model
+       generates. It catches 30 of 30 and 20 of 20.
+     - channel group testbench, ``runs/closure_2.rst``.
    * - C8
      - The top's DRC ran the main rules only.
      - moderate

@@ -15,13 +15,6 @@ model = ["tb/sram_fault_model.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 model = ["tb/sram_fault_model.sv", "tb/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
-# Port rules of the partition that the top never exercises: the reset input
-# register, beam_line_start without beam_pixel, and reads without bist_compare
-[[extra_bench]]
-top = "channel_group_tb"
-files = ["tb/machias_bf_tb_pkg.sv", "tb/channel_group_tb.sv"]
-plusargs = ["+test=ports"]
-
 # Modes
 [[mode]]
 name = "func"
