@@ -277,5 +277,8 @@ its layout picture. Each finding below names the run or test that shows it.
        hold delay cells on ``rx0_first`` at the top and a 3.5 ns path from
        ``cap_error``, although the flat paths meet.
      - moderate
-     - None yet.
-     - ``scripts/port_budget_report.sh``; open.
+     - The ECO takes out hold cells on input stems that the extraction
+       does not need. The receive minimum budget is -0.4 ns, so that the
+       partition fixes that hold inside, and the shift budgets allow 2.0 ns
+       of top wire.
+     - eco-7 and budget-2 in ``runs/closure_2.rst``; no complete run yet.

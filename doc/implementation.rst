@@ -440,11 +440,19 @@ cap_done, cap_error, sum_valid, sum_data, bist_fail  out       4.0          20 f
 test_mode, scan_en                                   in        2.0          sg13g2_buf_2
 scan_in (func, mbist)                                in        4.0          sg13g2_buf_2
 scan_out (func, mbist)                               out       4.0          20 fF
-scan_in, scan_out (shift, 40 ns)                     in, out   10.0         as above
+scan_in, scan_out (shift, 40 ns)                     in, out   12.0         as above
 clk_core                                             in                     sg13g2_buf_8
 ==================================================== ========= ============ ===========
 
-Every minimum delay is 0. The tester holds test_mode and scan_en still around
+Every minimum delay is 0 except on the receive ports, where it is -0.4 ns.
+The top holds its rx ports from 0.0 ns against the mean arrival at its own
+registers, and the partition's registers lagged that mean by up to 0.27 ns
+at the slow corner in signoff-all-2. With a minimum of 0 the top fixed that
+hold with delay cells that cost 2.3 times as much at the slow corner and
+broke the 3.4 ns budget, so the partition now fixes it inside, where the
+cells stand behind its input buffers. The shift budgets are a quarter of
+the 40 ns shift period at the top's scan ports plus 2.0 ns of top wire, as
+in the functional mode. The tester holds test_mode and scan_en still around
 every capture, so they get only the top's wire. The output load of 20 fF is
 the first 100 um of top wire and a buffer input. The abstract views are
 written from the same SDC without the drivers (``ABSTRACT_VIEW``), because a

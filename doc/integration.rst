@@ -245,18 +245,22 @@ from (MACHIAS-BF implementation, Port budgets). A crossing of the partition
 boundary is one cycle, split between the top's flop and wire and the
 partition's flop and wire.
 
-============== ========== =========== ======================================
-Group          Direction  Max (ns)    Derived from
-============== ========== =========== ======================================
-receive        in         3.4         top rx ports 3.0 ns, buffer and wire
-top_inputs     in         4.0         top share 4.0 ns of 8.083 ns
-top_outputs    out        4.0         top share 4.0 ns of 8.083 ns
-test_controls  in         2.0         top ports 1.0 ns, 1.0 ns of wire
-scan_inputs    in         4.0         top share, 2.0 ns at the top ports
-scan_outputs   out        4.0         top share, 2.0 ns at the top ports
-shift_inputs   in         10.0        a quarter of the 40 ns shift period
-shift_outputs  out        10.0        a quarter of the 40 ns shift period
-============== ========== =========== ======================================
+============== ========== ======== ======== ==================================
+Group          Direction  Max (ns) Min (ns) Derived from
+============== ========== ======== ======== ==================================
+receive        in         3.4      -0.4     top rx ports 3.0 ns, buffer and
+                                            wire; partition registers up to
+                                            0.4 ns behind the top's mean
+top_inputs     in         4.0      0.0      top share 4.0 ns of 8.083 ns
+top_outputs    out        4.0      0.0      top share 4.0 ns of 8.083 ns
+test_controls  in         2.0      0.0      top ports 1.0 ns, 1.0 ns of wire
+scan_inputs    in         4.0      0.0      top share, 2.0 ns at the top ports
+scan_outputs   out        4.0      0.0      top share, 2.0 ns at the top ports
+shift_inputs   in         12.0     0.0      a quarter of the 40 ns shift
+                                            period, 2.0 ns of top wire
+shift_outputs  out        12.0     0.0      a quarter of the 40 ns shift
+                                            period, 2.0 ns of top wire
+============== ========== ======== ======== ==================================
 
 ``scripts/port_budget_report.sh`` links both levels as flat timing does and
 holds the boundary of each partition instance to these budgets. For an input

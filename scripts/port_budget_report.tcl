@@ -61,7 +61,7 @@ foreach line [split $text "\n"] {
   if {![regexp {^\s*set_(input|output)_delay} $line]} {
     continue
   }
-  if {![regexp {^\s*set_(input|output)_delay \{\*\}\$\w+ -(max|min) ([0-9.]+) (?:\$(\w+)|\[get_ports \{([^\}]*)\}\])\s*$} \
+  if {![regexp {^\s*set_(input|output)_delay \{\*\}\$\w+ -(max|min) (-?[0-9.]+) (?:\$(\w+)|\[get_ports \{([^\}]*)\}\])\s*$} \
          $line -> direction side value variable patterns]} {
     fail "cannot read this delay of $partition_sdc: [string trim $line]"
     continue

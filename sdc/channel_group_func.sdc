@@ -40,7 +40,11 @@ set outside [at_mean_arrival clk_core]
 # Receive stream, from the top's rx ports through the top input buffer
 set receive_inputs [get_ports {rx_valid rx_first rx_data[*]}]
 set_input_delay {*}$outside -max 3.4 $receive_inputs
-set_input_delay {*}$outside -min 0.0 $receive_inputs
+# The partition's registers may lag the top's mean arrival, against which
+# the top holds its rx ports from 0.0 ns, by up to 0.27 ns at the slow
+# corner (signoff-all-2). Fix that hold inside the partition, so that the
+# top puts no delay cells on the receive nets.
+set_input_delay {*}$outside -min -0.4 $receive_inputs
 
 # Top interface: broadcast, capture control, reset, strap and MBIST commands
 set top_inputs [get_ports {rst_n group_index[*] cap_start beam_* bist_enable bist_address[*] bist_write bist_read bist_background bist_compare}]

@@ -36,16 +36,20 @@ set outside [at_mean_arrival clk_core]
 # The tester drives and samples the chains at 25 MHz. A quarter of the
 # shift period is kept for the top's wiring and the tester on each side.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max 10.0 $scan_inputs
+set_input_delay {*}$outside -max 12.0 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 12.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Every other input holds still during shift but stays constrained, with the
 # functional budgets.
 set receive_inputs [get_ports {rx_valid rx_first rx_data[*]}]
 set_input_delay {*}$outside -max 3.4 $receive_inputs
-set_input_delay {*}$outside -min 0.0 $receive_inputs
+# The partition's registers may lag the top's mean arrival, against which
+# the top holds its rx ports from 0.0 ns, by up to 0.27 ns at the slow
+# corner (signoff-all-2). Fix that hold inside the partition, so that the
+# top puts no delay cells on the receive nets.
+set_input_delay {*}$outside -min -0.4 $receive_inputs
 
 set top_inputs [get_ports {rst_n group_index[*] cap_start beam_* bist_enable bist_address[*] bist_write bist_read bist_background bist_compare}]
 set_input_delay {*}$outside -max 4.0 $top_inputs

@@ -88,6 +88,71 @@ if {[llength $chained] > 0} {
 }
 eco_report "without the strings, with estimates for the merged nets"
 
+# Hold cells on the input stems that the extraction no longer needs
+# The hold repairs after the tree and at global routing work on estimated
+# parasitics, and where an input feeds both a top register and a partition
+# pin they put the register's cells on the shared stem: three cells of
+# 0.6 ns at the slow corner ahead of each rx*_first and rx*_valid partition
+# pin in signoff-all-2, where the extraction needs none. Take out, one at a
+# time, each hold cell fed from a top input through buffers alone whose
+# removal still leaves 0.15 ns of hold slack at its output; the hold repair
+# below puts back whatever falls short. Cells on paths from the partitions'
+# outputs stay, because they hold the partitions' minimum output budgets.
+proc fed_from_input {inst} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+set hold_margin 0.15
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] && [fed_from_input $inst]} {
+    lappend hold_cells [$inst getName]
+  }
+}
+set removed_hold {}
+foreach name $hold_cells {
+  set cell [get_cells -quiet $name]
+  set output [get_pins -quiet $name/X]
+  set input [get_pins -quiet $name/A]
+  if {[llength $cell] != 1 || $output eq "" || $input eq ""} {
+    continue
+  }
+  set slack [get_property $output slack_min]
+  set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+  if {$slack eq "" || $slack - $delay <= $hold_margin} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  # Name the cell as an object: remove_buffers with no match strips every buffer
+  remove_buffers $cell
+  lappend removed_hold $name
+}
+puts "ECO: [llength $removed_hold] of [llength $hold_cells] hold cells on input stems removed: [lrange $removed_hold 0 40]"
+eco_report "without the hold cells that the extraction does not need"
+
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
