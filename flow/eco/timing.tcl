@@ -225,6 +225,41 @@ dict for {name register} $port_registers {
 puts [format "ECO: %d clk_core port registers against a mean of %.3f ns, %d delayed by %d cells" \
   [dict size $port_registers] $core_mean $skew_registers $skew_cells]
 
+# Clock sinks over the slew limit
+# Sign-off holds clock pins to 150 ps at the typical corner. In
+# signoff-all-3 a sg13g2_buf_16 wire repeater of clk_fabric drove seven AHB
+# flops at 155 ps there and 190 ps at the slow corner, the only corner
+# loaded here. Give the sinks over 170 ps at the slow corner a buffer of
+# their own at their centre.
+set clock_slew_limit 0.170
+set slow_sinks {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $clock_slew_limit} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend slow_sinks $net $pin
+  }
+}
+set clock_slew_buffers 0
+dict for {net pins} $slow_sinks {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
+  set tag "clock_slew_$clock_slew_buffers"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    -buffer_name $tag -net_name ${tag}_net
+  puts [format "ECO: %d clock sinks of %s over %.0f ps at the slow corner, buffer %s at %s" \
+    [llength $pins] $net [expr {$clock_slew_limit * 1000}] $tag $location]
+  incr clock_slew_buffers
+}
+puts "ECO: $clock_slew_buffers clock slew buffers"
+
 # Setup first, then hold, each with a margin that covers the difference
 # between these estimates for the new nets and the extraction. Setup repair
 # sizes and swaps pins only: a new buffer on a routed net needs a global
