@@ -282,3 +282,11 @@ its layout picture. Each finding below names the run or test that shows it.
        partition fixes that hold inside, and the shift budgets allow 2.0 ns
        of top wire.
      - eco-7 and budget-2 in ``runs/closure_2.rst``; no complete run yet.
+   * - C10
+     - Four AHB flops behind one long ``clk_fabric`` net of a wire
+       repeater read 155.19 ps of clock slew at the typical corner,
+       against 150 ps (signoff-all-3).
+     - moderate
+     - The timing ECO gives clock sinks over 170 ps at the slow corner a
+       buffer of their own.
+     - eco-8 in ``runs/closure_2.rst``; no complete run yet.

@@ -344,3 +344,93 @@ it has one, is the file named in the last column.
      - router 0
      - 9 port registers delayed by 18 cells; port skew 0.444 ns
      - ``closure_1.rst``
+   * - bench-1
+     - ``1cb76cd``
+     - channel_group
+     - function checks on the partition's own testbench, gate-level
+       simulation on signoff-all-2's netlists
+     -
+     -
+     -
+     -
+     -
+     - mutants 30 of 30, 20 of 20
+     - ``closure_2.rst``
+   * - budget-1
+     - ``37f341e`` on signoff-all-2's layouts
+     - both, flat
+     - boundary paths of the failing port budget groups
+     -
+     -
+     -
+     -
+     -
+     - receive -1.492 / -0.167 ns, shift -1.331 / -1.892 ns
+     - ``closure_2.rst``
+   * - drc-extra-1
+     - ``37f341e`` on eco-6's GDS
+     - machias_bf
+     - extra DRC rules, stopped after 28 minutes at 24 GB
+     -
+     -
+     -
+     -
+     - not finished
+     -
+     - ``closure_2.rst``
+   * - eco-7
+     - ``0832bfa`` on signoff-all-2's top (two tries)
+     - machias_bf
+     - timing ECO to GDS, partial sign-off, port budget report
+     - +0.145
+     - 0
+     - +0.056 (fast)
+     - 0
+     - router 0
+     - 31 stem hold cells removed; receive late -0.787 ns
+     - ``closure_2.rst``
+   * - budget-2
+     - ``0832bfa``
+     - channel_group
+     - global routing
+     - -0.016
+     -
+     -
+     - 0
+     -
+     - 491 hold cells, against 332
+     - ``closure_2.rst``
+   * - signoff-all-3
+     - clean clone of ``37f341e``, top sign-off at ``1cb76cd``
+     - both, flat
+     - ``make signoff``: every stage from synthesis, the ECO, both sign-off
+       runs and the project's checks
+     - partition +0.119, top +0.069, flat +0.069
+     - 0
+     - partition +0.031, top +0.057, flat +0.034 (fast)
+     - 0
+     - 0 (router and main rules)
+     - 745,022 um2 cells, 51.7%; top FAIL on clock slew 155.19 ps
+     - ``closure_2.rst``
+   * - release-1.0
+     - ``1cb76cd`` on signoff-all-3's layouts
+     - both
+     - ``signoff run --release`` at each level
+     - as signoff-all-3
+     - 0
+     - as signoff-all-3
+     -
+     -
+     - partition SIGNOFF PASS, top SIGNOFF FAIL on clock slew (30 passed)
+     - ``closure_2.rst``
+   * - eco-8
+     - ``0b028d3`` on signoff-all-3's top
+     - machias_bf
+     - timing ECO to GDS, partial sign-off (parasitics, clocks)
+     -
+     -
+     -
+     -
+     -
+     - clock slew 132.3 ps, clk_fabric port skew 0.344 ns
+     - ``closure_2.rst``
