@@ -127,7 +127,35 @@ foreach inst [$block getInsts] {
     lappend hold_cells [$inst getName]
   }
 }
+
+# Loads behind a cell's output through buffers, as partition pins and the
+# rest by net; antenna diodes count as neither
+proc stem_loads {inst} {
+  set partition_pins {}
+  set branches {}
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {$master eq "channel_group"} {
+        lappend partition_pins "[$load getName]/[[$iterm getMTerm] getName]"
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif {![string match sg13g2_antenna* $master]} {
+        dict lappend branches [$net getName] "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [list $partition_pins $branches]
+}
+
 set removed_hold {}
+set moved_hold {}
 foreach name $hold_cells {
   set cell [get_cells -quiet $name]
   set output [get_pins -quiet $name/X]
@@ -137,8 +165,33 @@ foreach name $hold_cells {
   }
   set slack [get_property $output slack_min]
   set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
-  if {$slack eq "" || $slack - $delay <= $hold_margin} {
+  if {$slack eq ""} {
     continue
+  }
+
+  # Move a cell that only a top register needs off a shared stem
+  # In signoff-all-4 one cell ahead of the rx*_first and rx*_valid pins of
+  # three partitions held u_sequencer's late-clocked receive registers and
+  # cost the partitions' receive budget 0.6 ns at the slow corner. Where the
+  # partition pins keep the margin without it, the same cell goes ahead of
+  # the other loads alone.
+  set branches {}
+  if {$slack - $delay <= $hold_margin} {
+    set db_inst [$block findInst $name]
+    lassign [stem_loads $db_inst] partition_pins branches
+    set partition_slack 1e9
+    foreach pin $partition_pins {
+      set pin_slack [get_property [get_pins $pin] slack_min]
+      if {$pin_slack ne "" && $pin_slack < $partition_slack} {
+        set partition_slack $pin_slack
+      }
+    }
+    if {[llength $partition_pins] == 0 || [dict size $branches] == 0
+        || $partition_slack - $delay <= $hold_margin} {
+      continue
+    }
+    set master [[$db_inst getMaster] getName]
+    lassign [$db_inst getLocation] x y
   }
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -148,13 +201,31 @@ foreach name $hold_cells {
   }
   # Name the cell as an object: remove_buffers with no match strips every buffer
   remove_buffers $cell
-  lappend removed_hold $name
+  if {[dict size $branches] == 0} {
+    lappend removed_hold $name
+  } else {
+    lappend moved_hold [list $name $master $x $y $branches]
+  }
 }
 puts "ECO: [llength $removed_hold] of [llength $hold_cells] hold cells on input stems removed: [lrange $removed_hold 0 40]"
-eco_report "without the hold cells that the extraction does not need"
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Put the moved cells back ahead of the top's own loads
+foreach move $moved_hold {
+  lassign $move name master x y branches
+  set index 0
+  dict for {net pins} $branches {
+    set tag [string map {/ _} "${name}_branch_$index"]
+    insert_buffer -buffer_cell $master -load_pins [get_pins $pins] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $tag -net_name ${tag}_net
+    puts "ECO: hold cell $name moved off the partition stem, $tag ahead of $pins"
+    incr index
+  }
+}
+puts "ECO: [llength $moved_hold] hold cells moved off partition stems"
+eco_report "without the hold cells that the extraction does not need"
 
 # Port registers against the mean clock arrival
 # The tree balances its free leaves against the gated ones on placement
