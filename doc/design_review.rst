@@ -230,9 +230,13 @@ its layout picture. Each finding below names the run or test that shows it.
      - serious
      - A trunk to a hub above the partition row with equal partition feeds
        removed every delay cell but left port skew at 0.80 ns, because the
-       frame output's gated flops hang 1 ns late under one leaf. Their gates
-       need cloning. The hook was not adopted.
-     - clock-1 in ``runs/closure_1.rst``; open.
+       frame output's gated flops hang 1 ns late under one leaf. Cloning
+       every clock gate to eight flops took those flops to 0.11 ns from the
+       mean but moved the mean, and the receive registers at the south edge
+       and free flops on mixed leaves still set both ends. Neither hook was
+       adopted.
+     - clock-1 in ``runs/closure_1.rst``, clock-2 in
+       ``runs/closure_3.rst``; open.
    * - C4
      - Flat timing read -0.117 ns on ``u_frame_output/beat_count``: its port
        budgets counted from a partition register, because the mean clock
@@ -271,7 +275,8 @@ its layout picture. Each finding below names the run or test that shows it.
      - moderate
      - ``scripts/drc_extra_rules.sh`` runs the extra rules alone, two decks
        at a time.
-     - see the README for its result.
+     - drc-extra-2 in ``runs/closure_3.rst``: three decks found nothing,
+       the maximal deck did not finish; open.
    * - C9
      - The flat boundary arrivals break the partition's own port budgets:
        hold delay cells on ``rx0_first`` at the top and a 3.5 ns path from
@@ -281,7 +286,11 @@ its layout picture. Each finding below names the run or test that shows it.
        does not need. The receive minimum budget is -0.4 ns, so that the
        partition fixes that hold inside, and the shift budgets allow 2.0 ns
        of top wire.
-     - eco-7 and budget-2 in ``runs/closure_2.rst``; no complete run yet.
+     - signoff-all-4 (``runs/closure_3.rst``): the early receive and shift
+       budgets pass, the late receive budget misses by 0.279 ns, from a
+       stem cell that only the top's receive register needs. The ECO moves
+       such cells ahead of the top's own loads (eco-9); no complete run
+       yet.
    * - C10
      - Four AHB flops behind one long ``clk_fabric`` net of a wire
        repeater read 155.19 ps of clock slew at the typical corner,
@@ -289,4 +298,4 @@ its layout picture. Each finding below names the run or test that shows it.
      - moderate
      - The timing ECO gives clock sinks over 170 ps at the slow corner a
        buffer of their own.
-     - eco-8 in ``runs/closure_2.rst``; no complete run yet.
+     - signoff-all-4: 132 ps, no clock pin over.

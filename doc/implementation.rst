@@ -380,6 +380,22 @@ example::
   Partition u_group3: clock pin 3.857 ns for 3.929 ns, 20 buffers, 1 delay cells
   Memory u_compound/u_accumulator/u_bank0/u_macro: 129 flops from 4.990 ns, clock pin 3.673 ns, 3 buffers, 5 delay cells
 
+The project's skew target for the top's ``clk_core`` registers is 0.30 ns
+from their mean arrival at the slow corner after the tree stage, on
+placement parasitics. Sign-off allows the port registers 0.5 ns from that
+mean on the extraction, so 0.30 ns leaves 0.2 ns for the move between the
+tree stage's estimate and the extraction. The target is not met. The
+present tree spreads the top's flops from 5.19 to 6.96 ns after the tree
+stage (1.03 ns from the mean) on signoff-all-3's placement, and two other
+trees did no better: a trunk from the data flow with equal partition feeds
+(clock-1) and every clock gate cloned to eight flops (clock-2,
+``runs/closure_3.rst``). The late end is the receive registers of
+``u_sequencer`` at the south edge, 1.1 to 1.8 mm of tree wire below the
+branch above the partition row, and the early end is free flops on leaves
+that also drive clock gates, which the hook does not delay. Sign-off's port
+skew passes regardless, at 0.452 ns in signoff-all-4, because the ECO delays
+the early port registers on the extraction.
+
 The flow's functional SDC leaves ``test_mode`` and ``scan_en`` free, so that
 repair sees the shift paths. At the top both are bounded there by one shift
 period (40 ns), which is how sign-off's shift mode times them. A core-clock

@@ -434,3 +434,53 @@ it has one, is the file named in the last column.
      -
      - clock slew 132.3 ps, clk_fabric port skew 0.344 ns
      - ``closure_2.rst``
+   * - clock-2
+     - clock hook of a working tree of ``9b1a2ea`` on signoff-all-3's
+       placement
+     - machias_bf
+     - global route, clock gates cloned to eight flops (not adopted)
+     - +0.182 (grt repair, estimate)
+     - 0
+     - +0.110 (fast, estimate)
+     - 0
+     - not routed
+     - 84 gates to 380; farthest flop 1.012 ns from the mean (0.892 before)
+     - ``closure_3.rst``
+   * - drc-extra-2
+     - ``1cb76cd`` on signoff-all-3's top GDS
+     - machias_bf
+     - extra DRC rules, two decks at a time; maximal deck stopped after
+       1 h 45 min at 16 GB
+     -
+     -
+     -
+     -
+     - wells, front end and back end 0; maximal not finished
+     -
+     - ``closure_3.rst``
+   * - signoff-all-4
+     - clean clone of ``9b1a2ea``, top sign-off repeated at ``26b8cfb``
+     - both, flat
+     - ``make signoff``: every stage from synthesis, the ECO, both sign-off
+       runs and the project's checks
+     - partition +0.264, top +0.073, flat +0.073
+     - 0
+     - partition +0.010, top +0.024, flat +0.018 (fast)
+     - 0
+     - 0 (router and main rules)
+     - 741,937 um2 cells, 51.7%; both SIGNOFF PASS; port budgets FAIL
+       (receive -0.279 ns)
+     - ``closure_3.rst``
+   * - eco-9
+     - ECO of ``d360e19`` (one comment aside) on signoff-all-4's top
+     - machias_bf
+     - timing ECO to GDS, partial sign-off (parasitics, electrical, slack,
+       clocks), flat timing and the port budget report
+     - +0.073
+     - 0
+     - +0.024 (fast)
+     -
+     - 0 (router)
+     - 6 stem hold cells moved; receive budget +0.336 ns, port budget
+       report PASS
+     - ``closure_3.rst``
