@@ -251,8 +251,10 @@ its layout picture. Each finding below names the run or test that shows it.
      - The partition's grid had Metal5 only over the memories.
      - moderate
      - Metal5 straps centred in cell rows over the logic join TopMetal1.
-     - m5-grid-1: no overflow, no router violation, IR 0.08% and 0.09%; the
-       maximal DRC deck did not finish; not yet in a complete run.
+     - m5-grid-1: no overflow, no router violation, IR 0.08% and 0.09%.
+       In every complete run since signoff-all-3; in signoff-all-5 the
+       partition's IR drop was 0.09% and its sign-off DRC, extra rules and
+       maximal deck included (862 rules), passed.
    * - C6
      - The planned top size of 14,000 cells was wrong by half.
      - minor
@@ -275,8 +277,9 @@ its layout picture. Each finding below names the run or test that shows it.
      - moderate
      - ``scripts/drc_extra_rules.sh`` runs the extra rules alone, two decks
        at a time.
-     - drc-extra-2 in ``runs/closure_3.rst``: three decks found nothing,
-       the maximal deck did not finish; open.
+     - drc-extra-2 in ``runs/closure_3.rst`` and drc-extra-3 in
+       ``runs/closure_4.rst``: three decks found nothing, the maximal deck
+       did not finish either time; open.
    * - C9
      - The flat boundary arrivals break the partition's own port budgets:
        hold delay cells on ``rx0_first`` at the top and a 3.5 ns path from
@@ -288,9 +291,10 @@ its layout picture. Each finding below names the run or test that shows it.
        of top wire.
      - signoff-all-4 (``runs/closure_3.rst``): the early receive and shift
        budgets pass, the late receive budget misses by 0.279 ns, from a
-       stem cell that only the top's receive register needs. The ECO moves
-       such cells ahead of the top's own loads (eco-9); no complete run
-       yet.
+       stem cell that only the top's receive register needs. The ECO now
+       moves such cells ahead of the top's own loads: signoff-all-5
+       (``runs/closure_4.rst``), every group passes, receive +0.336 ns
+       late and +0.322 ns early.
    * - C10
      - Four AHB flops behind one long ``clk_fabric`` net of a wire
        repeater read 155.19 ps of clock slew at the typical corner,

@@ -393,7 +393,7 @@ trees did no better: a trunk from the data flow with equal partition feeds
 ``u_sequencer`` at the south edge, 1.1 to 1.8 mm of tree wire below the
 branch above the partition row, and the early end is free flops on leaves
 that also drive clock gates, which the hook does not delay. Sign-off's port
-skew passes regardless, at 0.452 ns in signoff-all-4, because the ECO delays
+skew passes regardless, at 0.452 ns in signoff-all-4 and signoff-all-5, because the ECO delays
 the early port registers on the extraction.
 
 The flow's functional SDC leaves ``test_mode`` and ``scan_en`` free, so that
@@ -598,8 +598,9 @@ comparison is an estimate, at the typical corner with vectorless activity
 
 The kit's DRC decks on m5-grid-1 ran the main, front-end and back-end rules
 with no marker. The maximal deck had not finished after 48 minutes when the
-run was stopped, so Metal5 spacing and density over the logic wait for the
-next complete run.
+run was stopped. In every complete run since signoff-all-3 the partition's
+sign-off run included the maximal deck and passed (862 rules in
+signoff-all-5); density was not checked.
 
 Scan
 ----

@@ -6,27 +6,25 @@ IHP SG13G2. It holds four placed instances of the hardened partition
 ``channel_group`` (1,280 x 1,364.58 um each) in a row along its south edge,
 three SRAMs of its own, and the MBIST controller for all 19 SRAMs. Signals
 route up to TopMetal1 inside the block, and TopMetal2 carries its power.
-The block is not signed off. The views below belong to release 1.0 and were
+The block is signed off. The views below belong to release 1.1 and were
 built by ``make views`` from the final layouts and extractions of
-signoff-all-3, a complete ``make signoff`` from a clean checkout. In that run
-the partition passed sign-off (setup +0.119 ns, hold +0.031 ns). The top met
-setup (+0.069 ns), hold (+0.057 ns) and port skew (0.464 ns against 0.5 ns)
-and failed one check only: the clock slew at four AHB flops of
-``clk_fabric`` read 155.19 ps against 150 ps at the typical corner
-(MACHIAS-BF, What is open).
+signoff-all-5, a complete ``make signoff`` from a clean checkout of
+``ecb79de``. In that run both levels ended SIGNOFF PASS: the partition with
+setup +0.264 ns and hold +0.010 ns, the top with setup +0.073 ns, hold
++0.024 ns, port skew 0.452 ns against 0.5 ns and clock slew 132 ps against
+150 ps. Flat timing across both levels and every project check passed,
+the partition port budgets included.
 
-Every figure in this guide comes from signoff-all-3 unless its run is named.
-Main carries later changes that have not been through a complete run and are
-not in the views: the top's ECO takes unneeded hold cells off the input
-stems (eco-7) and buffers clock sinks over the slew limit (eco-8), and the
-partition's receive and shift budgets are new (budget-2).
+Every figure in this guide comes from signoff-all-5 unless its run is named.
 
 Views
 -----
 
 ``make views`` writes the views of each level into ``build/views/LEVEL/``.
 The views are not kept in the repository, so you build them from a checkout.
-The views of release 1.0 come from a checkout of its commit ``1cb76cd``.
+The views of release 1.1 come from signoff-all-5's checkout of ``ecb79de``,
+whose design files, flow and constraints the tag ``release-1.1`` keeps
+unchanged.
 The target takes the final layouts as they stand
 (``results/.../base/6_final.odb`` of the partition, ``results/.../eco/6_final.odb``
 of the top) and builds one only where it is missing. It takes sign-off's
@@ -74,30 +72,29 @@ figures, so it needs no helper and names no inner pin. A ``-max`` input delay
 is the budget plus the register's late arrival, and a ``-min`` input delay
 the budget plus its early arrival. An output delay has the same arrival taken
 off. For example, the top's 3.0 ns receive budget becomes
-``set_input_delay -clock clk_core -max 8.688`` at the slow corner.
+``set_input_delay -clock clk_core -max 8.674`` at the slow corner.
 
 ================ ========== ============ ========== ========== ==========
 Level            Clock      Corner       Late (ns)  Early (ns) Mean (ns)
 ================ ========== ============ ========== ========== ==========
-machias_bf       clk_core   slow         5.688      5.146      5.417
-machias_bf       clk_core   typ          3.615      3.270      3.443
-machias_bf       clk_core   fast         2.475      2.240      2.357
-machias_bf       clk_fabric slow         1.604      1.451      1.533
-machias_bf       clk_fabric typ          1.074      0.972      1.024
-machias_bf       clk_fabric fast         0.769      0.696      0.733
-channel_group    clk_core   slow         2.120      1.918      2.019
-channel_group    clk_core   typ          1.357      1.228      1.292
-channel_group    clk_core   fast         0.935      0.846      0.891
+machias_bf       clk_core   slow         5.674      5.134      5.404
+machias_bf       clk_core   typ          3.607      3.263      3.435
+machias_bf       clk_core   fast         2.471      2.236      2.353
+machias_bf       clk_fabric slow         1.634      1.478      1.556
+machias_bf       clk_fabric typ          1.091      0.987      1.038
+machias_bf       clk_fabric fast         0.782      0.707      0.743
+channel_group    clk_core   slow         2.100      1.900      2.000
+channel_group    clk_core   typ          1.344      1.216      1.280
+channel_group    clk_core   fast         0.926      0.838      0.882
 ================ ========== ============ ========== ========== ==========
 
 Late and early are the reference register's arrival with the 5% derates,
 and the mean is that of all registers of the clock (``make views`` on
-signoff-all-3's layouts, equal in all three modes). The reference registers
-are the ones that sign-off's own timing sessions of signoff-all-3 used.
+signoff-all-5's layouts, equal in all three modes). The reference registers
+are the ones that sign-off's own timing sessions of signoff-all-5 used.
 
 Both forms were timed on the top of signoff-all-1 at the slow corner in the
-functional mode, and the comparison was not repeated on signoff-all-3's
-views. Setup and hold WNS came out at -0.0131 ns and +0.2731 ns in both,
+functional mode, and the comparison was not repeated on later views. Setup and hold WNS came out at -0.0131 ns and +0.2731 ns in both,
 and the worst slack at each of the 647 timed ports agreed within 0.001 ns,
 except at ``rst_fabric_n``. Its path to ``ahb_hreadyout`` is bounded by
 ``set_max_delay -ignore_clock_latency``, under which the timer drops the
@@ -150,8 +147,7 @@ chip can pass over the block. Inside the block, the TopMetal2 straps land on
 the partitions' TopMetal1 straps with vias only, and on the top's own
 TopMetal1 grid, which reaches the cell rails by stacked vias and the SRAMs
 through Metal5 straps across their Metal4 supply pins. Inside each partition
-the TopMetal1 straps also join horizontal Metal5 straps over the logic, and
-signoff-all-3 is the first complete run with those straps.
+the TopMetal1 straps also join horizontal Metal5 straps over the logic.
 
 The static IR drop with ideal supplies at the pins is shared between the
 levels, 1.5% each of the 3% per rail.
@@ -159,8 +155,8 @@ levels, 1.5% each of the 3% per rail.
 ============== ================== ==================
 Level          VDD                VSS
 ============== ================== ==================
-machias_bf     0.112% (1.34 mV)   0.183% (2.19 mV)
-channel_group  0.085% (1.02 mV)   0.085% (1.02 mV)
+machias_bf     0.114% (1.37 mV)   0.183% (2.20 mV)
+channel_group  0.086% (1.03 mV)   0.083% (0.99 mV)
 ============== ================== ==================
 
 The two levels together drop at most 0.27%. Your own grid's drop up to the
@@ -168,7 +164,7 @@ top's supply pins adds to this, so the rail stays within 3% while it is below
 2.7%. Dynamic drop was not analysed.
 
 On the sustained workload of the top-level testbench the block draws
-133.9 mW at the typical corner, with each partition counted at the 24.91 mW
+133.9 mW at the typical corner, with each partition counted at the 24.92 mW
 of the partition's own workload run. The figure is an estimate, since it
 rests on the typical corner alone and its activity comes from a simulation
 without cell delays, which leaves out glitch power.
@@ -200,12 +196,12 @@ sign-off's crossing check passed at both levels.
 The insertion delay is the mean clock arrival at the registers, in the table
 of the stand-alone constraints above, and every port budget counts from it.
 At the slow corner in the functional mode, with derates, the top's
-``clk_core`` registers see the clock from 3.579 to 6.210 ns after the pin,
-the partitions' registers from 4.523 to 6.061 ns and the ``clk_fabric``
-registers from 1.431 to 1.840 ns (``scripts/clock_report.sh``). The earliest
+``clk_core`` registers see the clock from 3.574 to 6.174 ns after the pin,
+the partitions' registers from 4.486 to 6.047 ns and the ``clk_fabric``
+registers from 1.434 to 2.022 ns (``scripts/clock_report.sh``). The earliest
 of these clock pins are SRAMs, which the report counts with the registers.
-Sign-off measured a clock skew of 1.187 ns at the top, and a clock pin slew
-of 155.19 ps at the typical corner, over the 150 ps limit on four of the
+Sign-off measured a clock skew of 1.161 ns at the top, and a clock pin slew
+of at most 132 ps at the typical corner, against the 150 ps limit, on the
 5,099 clock pins.
 
 Each SRAM is clocked ahead of the flops on its address, data and enable pins,
@@ -216,8 +212,8 @@ rests on this lead.
 =========================== ================== ==================
 SRAMs                       Lead, slow (ns)    Lead, fast (ns)
 =========================== ================== ==================
-Partition memories (16)     0.978 to 1.273     0.422 to 0.561
-Compound banks, seed memory 1.428 to 2.120     0.659 to 0.921
+Partition memories (16)     0.934 to 1.253     0.400 to 0.557
+Compound banks, seed memory 1.427 to 2.116     0.661 to 0.918
 =========================== ================== ==================
 
 The lead is the mean arrival of the SRAM's flops less the SRAM's clock
@@ -262,32 +258,29 @@ The partition's budgets against the mean arrival at its own registers are
 kept in ``sdc/channel_group_budgets.tsv``, with the top's share that each was
 derived from (MACHIAS-BF implementation, Port budgets). A crossing of the
 partition boundary is one cycle, split between the top's flop and wire and
-the partition's flop and wire. The table gives the budgets of release 1.0,
-which signoff-all-3 was built with and which the partition's hand-off SDC
+the partition's flop and wire. The table gives the budgets of release 1.1,
+which signoff-all-5 was built with and which the partition's hand-off SDC
 carries.
 
 ============== ========== ======== ======== ==================================
 Group          Direction  Max (ns) Min (ns) Derived from
 ============== ========== ======== ======== ==================================
-receive        in         3.4      0.0      top rx ports 3.0 ns, buffer and
-                                            wire
+receive        in         3.4      -0.4     top rx ports 3.0 ns, buffer and
+                                            wire; min: the partition's
+                                            registers may lag the top's mean
+                                            by up to 0.4 ns
 top_inputs     in         4.0      0.0      top share 4.0 ns of 8.083 ns
 top_outputs    out        4.0      0.0      top share 4.0 ns of 8.083 ns
 test_controls  in         2.0      0.0      top ports 1.0 ns, 1.0 ns of wire
 scan_inputs    in         4.0      0.0      top share, 2.0 ns at the top ports
 scan_outputs   out        4.0      0.0      top share, 2.0 ns at the top ports
-shift_inputs   in         10.0     0.0      a quarter of the 40 ns shift
-                                            period, as at the top ports
-shift_outputs  out        10.0     0.0      a quarter of the 40 ns shift
-                                            period, as at the top ports
+shift_inputs   in         12.0     0.0      a quarter of the 40 ns shift
+                                            period, as at the top ports, and
+                                            2.0 ns of top wire
+shift_outputs  out        12.0     0.0      a quarter of the 40 ns shift
+                                            period, as at the top ports, and
+                                            2.0 ns of top wire
 ============== ========== ======== ======== ==================================
-
-Main carries new figures for two groups. The receive minimum is -0.4 ns,
-because the partition's registers can lag the top's mean by up to 0.4 ns,
-and the shift groups get 12.0 ns, which adds 2.0 ns of top wire to the
-tester's quarter period. These budgets have not been through a complete run,
-so the views of release 1.0 do not carry them and the report below has not
-run on them (Closure, second round, Partition budgets).
 
 ``scripts/port_budget_report.sh`` links both levels as flat timing does and
 holds the boundary of each partition instance to these budgets. For an input
@@ -298,42 +291,35 @@ checks that the file and the partition's SDC of the mode give the same
 figures. Pins that are constant, unused at the top or reached only from an
 unclocked port are listed apart. ``tests/cases/port_budget_tight`` cuts the
 receive budget to 1.0 ns and expects the report to fail, and it failed as
-expected in signoff-all-3.
+expected in signoff-all-5.
 
-On signoff-all-3's layouts and extractions, with the budgets of release 1.0,
-the report fails. The worst margins at the slow corner in the functional
-mode, with the pin of the worst max margin:
+On signoff-all-5's layouts and extractions the report passes. The worst
+margins at the slow corner in the functional mode, with the pin of the worst
+max margin (the shift groups in the shift mode):
 
 ============== ================= ========================= ================
 Group          Max margin (ns)   Pin                       Min margin (ns)
 ============== ================= ========================= ================
-receive        -1.501            u_group0/rx_first         -0.081
-top_inputs     +0.395            u_group3/rst_n            +0.155
-top_outputs    +0.297            u_group3/cap_error        +0.265
-scan_inputs    +0.617            u_group0/scan_in[5]       +0.349
-scan_outputs   +0.071            u_group0/scan_out[2]      +0.428
-shift_inputs   -1.383 (shift)    u_group0/scan_in[5]       +0.349
-shift_outputs  -1.929 (shift)    u_group0/scan_out[2]      +0.428
+receive        +0.336            u_group3/rx_first         +0.322
+top_inputs     +0.402            u_group3/rst_n            +0.188
+top_outputs    +0.445            u_group3/cap_error        +0.224
+scan_inputs    +0.675            u_group0/scan_in[2]       +0.405
+scan_outputs   +0.041            u_group0/scan_out[2]      +0.371
+shift_inputs   +0.675 (shift)    u_group0/scan_in[2]       +0.405
+shift_outputs  +0.041 (shift)    u_group0/scan_out[2]      +0.371
 ============== ================= ========================= ================
 
-At the fast corner the receive group misses by 0.385 ns (max) and 0.044 ns
-(min), and the shift groups by 0.562 and 0.806 ns. Every other group meets
-its budgets at both corners, except that ``test_controls`` has no timed pin.
-Its pins are constant in the functional and mbist modes, and the group is
-not constrained in the shift mode.
+At the fast corner the thinnest margins are +0.055 ns (``top_outputs`` min,
+``u_group3/sum_data[19]``) and +0.070 ns (``top_inputs`` min,
+``u_group1/beam_seed_valid``). ``test_controls`` has no timed pin: its pins
+are constant in the functional and mbist modes, and the group is not
+constrained in the shift mode. Three partition outputs (``sum_valid`` of
+``u_group1`` to ``u_group3``) are unused at the top.
 
-On ``rx0_first`` the top put three ``sg13g2_dlygate4sd3_1`` cells (1.9 ns at
-the slow corner) for hold. The early receive miss (``u_group1/rx_data[63]``)
-comes from the partitions' registers, which lag the top's mean by 0.12 to
-0.20 ns at the slow corner, while the top holds its rx ports from 0.0 ns
-against its own mean. The shift budgets cannot be met as derived, because
-the top gives the tester 10 ns at its own scan ports and leaves no time for
-its wire. The paths themselves meet timing in flat timing on the same data
-(``rx0_first`` to its capture flop +1.445 ns at the slow corner, and at
-least +0.040 ns of hold on every path across a partition boundary at the
-fast corner), because the partition uses less than its share. Three
-partition outputs (``sum_valid`` of ``u_group1`` to ``u_group3``) are unused
-at the top.
+The top's timing ECO keeps hold delay cells off the partitions' receive
+pins: where ``u_sequencer``'s late-clocked receive register needs hold on a
+net that it shares with a partition pin, the cell stands on the branch to
+that register only.
 
 Resets
 ------
@@ -383,7 +369,7 @@ Chains    Flops                      Clock      Length (flops)
 33        top                        clk_fabric 104
 ========= ========================== ========== ===========================
 
-Every chain was shifted through in two and four states on signoff-all-3's
+Every chain was shifted through in two and four states on signoff-all-5's
 routed netlists (``scripts/scan_shift_check.sh``). No mode times a capture
 cycle (``test_mode`` 1, ``scan_en`` 0), and no test patterns were generated
 here.
@@ -406,7 +392,7 @@ Address      Register       Use
 0x040 + 4m   MBIST_FAIL_m   bits 8:0 first failing address, bit 31 failed
 ============ ============== ==============================================
 
-A run takes 5,147 cycles (testbench ``mbist`` in signoff-all-3), within the
+A run takes 5,147 cycles (testbench ``mbist`` in signoff-all-5), within the
 12,000 that the specification allows. In the same run
 ``scripts/mbist_check.sh`` ran the controller on the RTL, the routed top and
 partition netlists and both together, and all 19 memories passed and
@@ -421,11 +407,11 @@ What the chip must add
 
 * Metal fill over the whole block, and the density checks. Neither level has
   fill, and density was not checked.
-* The kit's extra DRC rules on the top. In signoff-all-3 the top's sign-off
+* The kit's extra DRC rules on the top. In signoff-all-5 the top's sign-off
   ran the main rules only (590 rules), and the partition's ran 862 with the
-  extra rules included. A separate run of the extra rules on an earlier top
-  layout was stopped before its end, when one deck alone held 24 GB, so no
-  extra rule has reported on the top.
+  extra rules included. Separate runs of the extra rules on the top found
+  nothing in the wells, front-end and back-end decks, but the maximal deck
+  was stopped each time before its end, so it has not reported on the top.
 * LVS of the whole chip. The top's LVS treated the partitions and the SRAMs
   as black boxes, and the partition's LVS the SRAMs.
 * Antenna protection of your wires into the block, since the abstract has no
@@ -436,15 +422,8 @@ What the chip must add
 What was not checked
 --------------------
 
-* The top fails its clock slew check in signoff-all-3, as stated above, and
-  the views carry that layout. The ECO on main that buffers those sinks
-  (eco-8) passed every clock item in a partial sign-off run on
-  signoff-all-3's top (132.3 ps), but it has not been through a complete run.
-* The partition port budgets are not met by the top, as shown above, and
-  main's new budgets and the ECO that takes hold cells off the input stems
-  (eco-7) have not been timed in a complete run.
-* The kit's extra DRC rules on the top did not run to the end, and density
-  was not checked at either level (What the chip must add).
+* The kit's extra DRC rules on the top (What the chip must add), and density
+  at either level.
 * The timing models and abstracts were not compared with the layout, and the
   top's timing models rest on the partition's models.
 * The stand-alone SDC was compared with sign-off's form at the slow corner in

@@ -484,3 +484,28 @@ it has one, is the file named in the last column.
      - 6 stem hold cells moved; receive budget +0.336 ns, port budget
        report PASS
      - ``closure_3.rst``
+   * - drc-extra-3
+     - ``26b8cfb`` on signoff-all-4's top GDS
+     - machias_bf
+     - extra DRC rules, two decks at a time, beside signoff-all-5; maximal
+       deck stopped after 1 h 36 min by the memory guard
+     -
+     -
+     -
+     -
+     - wells, front end and back end 0; maximal not finished
+     -
+     - ``closure_4.rst``
+   * - signoff-all-5
+     - clean clone of ``ecb79de``
+     - both, flat
+     - ``make signoff``: every stage from synthesis, the ECO, both sign-off
+       runs, the project's checks and the views
+     - partition +0.264, top +0.073, flat +0.073
+     - 0
+     - partition +0.010, top +0.024, flat +0.018 (fast)
+     - 0
+     - 0 (router and main rules)
+     - 741,805 um2 cells (sign-off); both SIGNOFF PASS; every project
+       check PASS, receive budget +0.336 ns
+     - ``closure_4.rst``

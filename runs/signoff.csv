@@ -23,7 +23,7 @@ machias_bf,hold_slack_ns,0.02365
 machias_bf,max_delays_ns,68.333
 machias_bf,period_ns,8.333
 machias_bf,power_mw,133.924
-machias_bf,setup_slack_ns,0.07263
+machias_bf,setup_slack_ns,0.072603
 machias_bf,synth_cells,29798
 machias_bf,timed_endpoints,50314
-machias_bf,wire_length_um,3.26416e+06
+machias_bf,wire_length_um,3.26418e+06

@@ -1,0 +1,147 @@
+Closure, fourth round
+=====================
+
+Complete run from a clean checkout (signoff-all-5)
+--------------------------------------------------
+
+``make signoff`` ran in a clean clone of ``ecb79de``, the first complete run
+with the timing ECO that moves stem hold cells off the partition pins
+(``d360e19``). Every stage was rebuilt from synthesis, on the pinned thread
+counts of the Makefile.
+
+The partition's routed layout and the top's routed layout before the ECO
+came out identical to signoff-all-4's: their ``6_final.def`` files have the
+same MD5 sum (``e3731d50...`` for the partition, ``10a60b16...`` for the top
+before the ECO). None of their inputs had changed since ``9b1a2ea``. The ECO
+then did what eco-9 had done on signoff-all-4's top:
+
+* 31 of 48 hold cells on input stems removed, as in signoff-all-4;
+* 6 hold cells moved off the partition stems of ``rx0_first`` to
+  ``rx2_first`` and ``rx0_valid`` to ``rx2_valid``, each re-inserted ahead
+  of ``u_sequencer``'s own hold cell on that net (``hold10897_branch_0``
+  ahead of ``u_sequencer/hold10898/A``, and five more);
+* 9 of 117 ``clk_core`` port registers delayed by 18 cells against a mean of
+  5.675 ns;
+* 2 clock slew buffers (7 sinks of ``net10361``, 5 sinks of a
+  ``clk_fabric`` leaf);
+* 125 nets rerouted. Estimated worst slack after the edits: setup
+  +0.071 ns, hold +0.075 ns.
+
+Both sign-off runs ended SIGNOFF PASS, and every project check passed.
+``signoff/pending`` held one row, ``port_budgets``, for the project's own
+port budget report. The sign-off command treats a row whose key is not
+``NAME:CHECK`` as the project's own, so neither verdict rested on it. The
+report passed in this run, and the row was removed after it, which leaves
+``signoff/pending`` empty. The tool's last lines::
+
+   SIGNOFF PASS channel_group: 29 passed; not applicable: frozen, rebuilt,
+   levels, faults, record
+   SIGNOFF PASS machias_bf: 30 passed; not applicable: frozen, rebuilt,
+   faults, record
+
+============================== =================== ===================
+Figure                         signoff-all-4       signoff-all-5
+============================== =================== ===================
+Partition verdict              SIGNOFF PASS        SIGNOFF PASS
+Partition setup, hold (ns)     +0.264, +0.010      +0.264, +0.010
+Partition IR drop              0.09%               0.09%
+Partition power (mW)           24.9                24.9
+Top verdict                    SIGNOFF PASS        SIGNOFF PASS
+                               (repeated run)      (first run)
+Top setup (slow), hold (fast)  +0.073, +0.024      +0.073, +0.024
+Top port skew, clk_core (ns)   0.452               0.452
+Top port skew, clk_fabric (ns) 0.370               0.370
+Top clock slew, typical (ps)   132                 132
+Flat setup, hold (ns)          +0.073, +0.018      +0.073, +0.018
+Top power (mW)                 133.9               133.9
+Top IR drop                    0.18%               0.18%
+Receive budget, late (ns)      -0.279              +0.336
+Receive budget, early (ns)     +0.322              +0.322
+Shift budgets (ns)             +0.041              +0.041
+Project checks                 all but budgets     all pass
+============================== =================== ===================
+
+The top's worst setup path is ``g_bank[1].captured[50]`` to
+``g_bank[1].write_data[63]`` (+0.0726 ns, slow corner, functional mode).
+Every figure of the table but the late receive budget equals
+signoff-all-4's to the digits shown; the six moved cells sit on receive
+input nets only.
+The mutants caught are 27 of 30 and 19 of 20 on the top, 30 of 30 and 20 of
+20 on the partition; coverage is 99.7% of lines and 97.7% of branches on
+the top.
+
+Port budgets
+~~~~~~~~~~~~
+
+``scripts/port_budget_report.sh`` at the slow corner in the functional mode,
+with the pin of the worst max margin (``build/signoff/logs/port_budgets.log``):
+
+============== ========== ================= ========================= ================
+Group          Max (ns)   Max margin (ns)   Pin                       Min margin (ns)
+============== ========== ================= ========================= ================
+receive        3.4        +0.336            u_group3/rx_first         +0.322
+top_inputs     4.0        +0.402            u_group3/rst_n            +0.188
+top_outputs    4.0        +0.445            u_group3/cap_error        +0.224
+scan_inputs    4.0        +0.675            u_group0/scan_in[2]       +0.405
+scan_outputs   4.0        +0.041            u_group0/scan_out[2]      +0.371
+shift_inputs   12.0       +0.675 (shift)    u_group0/scan_in[2]       +0.405
+shift_outputs  12.0       +0.041 (shift)    u_group0/scan_out[2]      +0.371
+============== ========== ================= ========================= ================
+
+At the fast corner the thinnest margins are +0.055 ns (``top_outputs`` min,
+``u_group3/sum_data[19]``) and +0.070 ns (``top_inputs`` min). The receive
+group's worst late pin moved from ``u_group0/rx_first`` (-0.279 ns) to
+``u_group3/rx_first`` (+0.336 ns), whose stem never had a shared hold cell.
+``test_controls`` has no timed pin in any mode, as before.
+
+Steps
+~~~~~
+
+The steps of ``build/signoff/summary.txt``, with their times on 15 cores:
+
+============================== ======= =========
+Step                           Result  Time (s)
+============================== ======= =========
+flow_channel_group             PASS    1,589
+signoff_channel_group          PASS    1,901
+flow_machias_bf                PASS    2,272
+eco_machias_bf                 PASS    1,663
+signoff_machias_bf             PASS    4,639
+flat_timing                    PASS    275
+clock_report                   PASS    222
+utilization                    PASS    21
+memory_paths (both levels)     PASS    43
+check_floorplan                PASS    47
+reset_x                        PASS    1
+mbist                          PASS    418
+scan_shift (both levels)       PASS    178
+bad_scan_shift_machias_bf      PASS    157
+port_budgets                   PASS    198
+bad_port_budget_tight          PASS    66
+views                          PASS    767
+============================== ======= =========
+
+The run started at 12:38 and ended at 16:14, 3 h 36 min in all. The
+top's sign-off run overlapped for its first minutes with drc-extra-3 below,
+which the memory guard stopped.
+
+Extra DRC rules on the top, third try (drc-extra-3)
+----------------------------------------------------
+
+``scripts/drc_extra_rules.sh 2`` ran on signoff-all-4's top GDS, two decks at
+a time, beside signoff-all-5's partition flow, partition sign-off, top flow
+and ECO. The layout differs from signoff-all-5's only by the ECO's six moved
+hold cells.
+
+============================== ============ =================
+Deck                           Result       Time
+============================== ============ =================
+Wells (``nwell``, ``nbulay``)  0 items      50 min
+Front end, recommended rules   0 items      17 min
+Back end, recommended rules    0 items      12 min
+Maximal deck                   not finished stopped at 1 h 36 min
+============================== ============ =================
+
+The maximal deck held 11 GB eleven minutes after its start. When the top's
+sign-off run of signoff-all-5 began, free memory fell from 17 GB to 3 GB in
+half a minute, and the memory guard stopped the deck, as it was set to do.
