@@ -236,7 +236,8 @@ its layout picture. Each finding below names the run or test that shows it.
        and free flops on mixed leaves still set both ends. Neither hook was
        adopted.
      - clock-1 in ``runs/closure_1.rst``, clock-2 in
-       ``runs/closure_3.rst``; open.
+       ``runs/closure_3.rst``, skew-5 in ``runs/closure_4.rst`` (1.029 ns
+       on signoff-all-5's tree); open, in ``signoff/pending``.
    * - C4
      - Flat timing read -0.117 ns on ``u_frame_output/beat_count``: its port
        budgets counted from a partition register, because the mean clock

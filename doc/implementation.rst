@@ -393,8 +393,11 @@ trees did no better: a trunk from the data flow with equal partition feeds
 ``u_sequencer`` at the south edge, 1.1 to 1.8 mm of tree wire below the
 branch above the partition row, and the early end is free flops on leaves
 that also drive clock gates, which the hook does not delay. Sign-off's port
-skew passes regardless, at 0.452 ns in signoff-all-4 and signoff-all-5, because the ECO delays
-the early port registers on the extraction.
+skew passes regardless, at 0.452 ns in signoff-all-4 and signoff-all-5,
+because the ECO delays the early port registers on the extraction. The
+target stands in ``signoff/pending`` as a project row, with the present
+tree's 1.029 ns on signoff-all-5's tree stage (skew-5,
+``runs/closure_4.rst``) as its best figure.
 
 The flow's functional SDC leaves ``test_mode`` and ``scan_en`` free, so that
 repair sees the shift paths. At the top both are bounded there by one shift

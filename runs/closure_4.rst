@@ -31,8 +31,9 @@ Both sign-off runs ended SIGNOFF PASS, and every project check passed.
 ``signoff/pending`` held one row, ``port_budgets``, for the project's own
 port budget report. The sign-off command treats a row whose key is not
 ``NAME:CHECK`` as the project's own, so neither verdict rested on it. The
-report passed in this run, and the row was removed after it, which leaves
-``signoff/pending`` empty. The tool's last lines::
+report passed in this run, and the row was removed after it. The skew
+target's row was added then (skew-5 below), so ``signoff/pending`` holds
+that project row only. The tool's last lines::
 
    SIGNOFF PASS channel_group: 29 passed; not applicable: frozen, rebuilt,
    levels, faults, record
@@ -124,6 +125,37 @@ views                          PASS    767
 The run started at 12:38 and ended at 16:14, 3 h 36 min in all. The
 top's sign-off run overlapped for its first minutes with drc-extra-3 below,
 which the memory guard stopped.
+
+Top register skew on signoff-all-5's tree (skew-5)
+--------------------------------------------------
+
+The project's skew target for the top's ``clk_core`` registers is 0.30 ns
+from their mean at the slow corner after the tree stage, on placement
+parasitics (MACHIAS-BF implementation, Top clock tree). clock-2's
+measurement session (OpenROAD, ``estimate_parasitics -placement``, the
+functional SDC with the tree built and propagated clocks, the slow corner
+alone) read signoff-all-5's ``4_cts.odb``. The session is a work script of
+that experiment, not a project check, so the figures are estimates:
+
+================================== ==========================================
+Figure                             signoff-all-5, tree stage
+================================== ==========================================
+Top flops on ``clk_core``          4,995, 5.193 to 6.964 ns, mean 5.935 ns
+Farthest from the mean             1.029 ns, ``u_sequencer/rx_first_q[0]``
+Flops beyond 0.30 ns               915
+Gated flops (2,989)                5.832 to 6.455 ns
+Free flops (2,006)                 5.193 to 6.964 ns
+Port registers, farthest           0.980 ns (``u_sequencer/rx_first_q[0]``)
+Tree cells                         1,352 buffers, 414 delay cells, 84 gates
+================================== ==========================================
+
+The figures equal clock-2's baseline, the present tree on signoff-all-3's
+placement, to the digits shown. After three attempts (the present tree,
+clock-1 and clock-2) the target stays unmet, and ``signoff/pending`` now
+carries it as a project row with this best figure and its cause: the eight
+receive flops of ``u_sequencer`` at the south edge (6.54 to 6.96 ns) and the
+free flops on leaves that also drive clock gates, which ``clock_finish.tcl``
+does not delay (147 early flops of ``u_regs``, from 5.19 ns).
 
 Extra DRC rules on the top, third try (drc-extra-3)
 ----------------------------------------------------

@@ -509,3 +509,15 @@ it has one, is the file named in the last column.
      - 741,805 um2 cells (sign-off); both SIGNOFF PASS; every project
        check PASS, receive budget +0.336 ns
      - ``closure_4.rst``
+   * - skew-5
+     - ``ecb79de``, signoff-all-5's tree stage
+     - machias_bf
+     - clock measurement session on ``4_cts.odb``, placement parasitics,
+       slow corner
+     - +0.100 (estimate)
+     - 0
+     - +0.234 (slow, estimate)
+     -
+     -
+     - top registers 1.029 ns from their mean, 915 of 4,995 over 0.30 ns
+     - ``closure_4.rst``
