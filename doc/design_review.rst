@@ -237,7 +237,8 @@ its layout picture. Each finding below names the run or test that shows it.
        adopted.
      - clock-1 in ``runs/closure_1.rst``, clock-2 in
        ``runs/closure_3.rst``, skew-5 in ``runs/closure_4.rst`` (1.029 ns
-       on signoff-all-5's tree); open, in ``signoff/pending``.
+       on signoff-all-5's tree); clock-3 (0.404 ns at the tree stage, on
+       branch ``clock-3``); open, in ``signoff/pending``.
    * - C4
      - Flat timing read -0.117 ns on ``u_frame_output/beat_count``: its port
        budgets counted from a partition register, because the mean clock

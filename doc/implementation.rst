@@ -397,7 +397,10 @@ skew passes regardless, at 0.452 ns in signoff-all-4 and signoff-all-5,
 because the ECO delays the early port registers on the extraction. The
 target stands in ``signoff/pending`` as a project row, with the present
 tree's 1.029 ns on signoff-all-5's tree stage (skew-5,
-``runs/closure_4.rst``) as its best figure.
+``runs/closure_4.rst``). A fourth attempt (clock-3 in the same record)
+delays the free flops that share a leaf with other cells and feeds late free
+flops from the port as the partition pins are fed. It reached 0.404 ns at
+the tree stage and waits on the branch ``clock-3`` for a complete run.
 
 The flow's functional SDC leaves ``test_mode`` and ``scan_en`` free, so that
 repair sees the shift paths. At the top both are bounded there by one shift

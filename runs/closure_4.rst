@@ -157,6 +157,124 @@ receive flops of ``u_sequencer`` at the south edge (6.54 to 6.96 ns) and the
 free flops on leaves that also drive clock gates, which ``clock_finish.tcl``
 does not delay (147 early flops of ``u_regs``, from 5.19 ns).
 
+Top register skew, receive feeds and shared leaves (clock-3)
+-------------------------------------------------------------
+
+The project's skew target for the top's ``clk_core`` registers is 0.30 ns
+from their mean at the slow corner after the tree stage, on placement
+parasitics (MACHIAS-BF implementation, Top clock tree). On signoff-all-5's
+tree (skew-5) the top's 4,995 flops spread from 5.193 to 6.964 ns, and the
+farthest is 1.029 ns from the mean. clock-2 named both ends. The late end is
+the eight ``u_sequencer`` receive flops at the south edge, fed through 1.1
+to 1.8 mm of tree wire below the branch above the partition row. The early
+end is free flops that ``clock_finish.tcl`` never delays, because they are
+not alone on a ``clkbuf_leaf`` net.
+
+Cause
+~~~~~
+
+A read of signoff-all-5's ``4_cts.odb`` showed three kinds of free flop
+that the free-leaf step misses: flops on leaves that also drive the tree
+builder's dummy loads (171 flops on 41 leaves), flops on leaves split by
+the fanout step, which then drive split buffers instead of flops (95 flops),
+and flops hung directly on inner tree buffers beside delay cells and gates
+(the earliest flop, ``u_regs/seed_write_data[30]``, sits on
+``clkbuf_6_5_0_clk_core`` at 5.19 ns). The step also counted all of these
+as gated when it took the mean of the gated flops, so its target was
+0.29 ns too early. Each receive flop pair has its own leaf at the end of a
+long wire (for example ``clkbuf_leaf_298_clk_core`` at x = 1431 um,
+y = 23 um, with ``rx_valid_q[0]`` and ``rx_first_q[0]`` and one dummy load).
+
+Change
+~~~~~~
+
+Variant 1 changes ``flow/machias_bf/clock_finish.tcl`` in three places:
+
+* The gated mean is taken only over flops whose clock passes a gate.
+* Free flops that are still early by more than half a delay step after the
+  free-leaf step are moved, eight at most per group, onto a new
+  ``sg13g2_buf_16`` at the group's centre, with ``sg13g2_dlygate4sd1_1``
+  cells ahead of it.
+* After the partition feeds, every free flop later than the mean by more
+  than a delay step is taken off the tree. Each group within 250 um gets a
+  chain of ``sg13g2_buf_16`` from the port and delay cells at its head, as a
+  partition pin does, with the mean as its target. The old leaf and its
+  dummy load are removed once they drive nothing else.
+
+Variant 1 left the late end at the gated flops of ``u_frame_output``
+(5.765 to 5.809 ns), because the gated flops alone span 0.62 ns. Variant 2
+adds one step ahead of the others. The target becomes the mean of the
+latest gate's flops less a third of a step, and delay cells go ahead of
+the clock pin of every gate whose flops are earlier (72 of 84 gates, one
+cell each). The free flops then meet the same target.
+
+Results
+~~~~~~~
+
+Both variants ran the ``cts`` and ``grt`` stages in a work clone of
+``a0f17ab`` seeded with signoff-all-5's databases, on 4 threads. Figures
+come from clock-2's measurement session (OpenROAD,
+``estimate_parasitics -placement`` or ``-global_routing``, functional SDC
+with propagated clocks), so they are estimates. The baseline's global-route
+figures were measured here on signoff-all-5's ``5_1_grt.odb``:
+
+==================================== ============ ============ ============
+Figure                               skew-5       Variant 1    Variant 2
+==================================== ============ ============ ============
+Tree stage, min to max (ns)          5.193, 6.964 5.069, 5.809 5.349, 5.891
+Tree stage, farthest from mean (ns)  1.029        0.404        0.308
+Tree stage, flops over 0.30 ns       915          61           8
+Tree stage, port register farthest   0.980        0.362        0.284
+Tree stage, fast, farthest (ns)      0.974        0.300        0.512
+Tree buffers, delay cells            1,352, 414   1,538, 760   1,655, 1,097
+Tree stage, setup (slow), hold       +0.100,      +0.191,      +0.168,
+(fast) (ns)                          +0.057       +0.027       +0.027
+Clock hook's own worst setup, hold   +0.18, +0.06 +0.19, +0.03 +0.18, -0.07
+Global route, farthest (ns)          0.896        0.505        0.364
+Global route, flops over 0.30 ns     386          116          66
+Global route, port register farthest 0.853        0.481        0.321
+Global route, setup (slow), hold     +0.128,      +0.184,      +0.092,
+(fast) (ns)                          +0.087       +0.120       +0.104
+Overflow                             0            0            0
+Free flop clock slew, slow (ns)      0.152        0.043        0.050
+==================================== ============ ============ ============
+
+The hook's log shows the new steps, for example from variant 1::
+
+   Free flops on shared nets: 734 on 119 new leaves with 112 delay cells, from 3.191 to 3.445 ns against gated 3.528 ns
+   Late flops group 0: 2 flops from 6.137 ns, u_sequencer/rx_valid_q\[0\]$_DFF_PN0_/CLK at 5.269 ns for 5.307 ns, 13 buffers, 7 delay cells, 2 tree cells removed
+
+Neither variant meets the target. Variant 1 cuts the farthest flop from
+1.029 to 0.404 ns and the port registers from 0.980 to 0.362 ns, with
+better setup at both stages and better hold at global route. Hold at the
+fast corner after the tree stage drops from +0.057 to +0.027 ns. Variant 2
+comes within 0.008 ns of the target at the tree stage, but its setup at
+global route drops from +0.128 to +0.092 ns, the hook's own hold repair
+ends at -0.07 ns, and it adds 683 delay cells and 303 buffers to the
+baseline's tree. Variant 2 is therefore not proposed as it stands.
+
+Open points
+~~~~~~~~~~~
+
+* The receive feeds end later than the hook measured them: in variant 1
+  ``rx_first_q[0]`` reads 5.571 ns after the tree stage against the feed's
+  5.269 ns, and ``rx_first_q[2]`` reads 5.958 ns at global route, which sets
+  variant 1's farthest flop there. The cause was not found. The delay cells
+  were legalized within 50 um of the port.
+* The free-leaf step counts 0.3 ns for each delay cell and falls short by
+  0.13 to 0.27 ns, so the shared-net step then puts a second buffer under
+  most free leaves (1,998 flops in variant 2). Adding cells until the leaf
+  meets its target would need fewer cells.
+* In variant 2 the receive flops of lanes 2 and 3 stayed on the tree,
+  because the later mean brought them within one step of it. They are the
+  farthest flops at the fast corner (0.512 ns).
+* No variant was routed or extracted. Sign-off's port skew, equivalence
+  and clock gate items, the port budget report and the ECO did not run.
+
+Variant 1 is kept on the branch ``clock-3`` (commit ``a410e86``), not on
+main, because main's layouts are the ones signoff-all-5 signed off. It is
+meant for the next complete run.
+
 Extra DRC rules on the top, third try (drc-extra-3)
 ----------------------------------------------------
 

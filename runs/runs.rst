@@ -521,3 +521,15 @@ it has one, is the file named in the last column.
      -
      - top registers 1.029 ns from their mean, 915 of 4,995 over 0.30 ns
      - ``closure_4.rst``
+   * - clock-3
+     - ``a0f17ab`` with variant 1 (branch ``clock-3``) and variant 2
+     - machias_bf
+     - ``cts`` and ``grt`` on signoff-all-5's placement, 4 threads
+     - v1 +0.184, v2 +0.092 (global route, estimates)
+     - 0
+     - v1 +0.120, v2 +0.104 (fast, global route, estimates)
+     - 0
+     - not routed
+     - top registers 0.404 and 0.308 ns from their mean at the tree stage,
+       0.505 and 0.364 ns at global route; target not met
+     - ``closure_4.rst``
