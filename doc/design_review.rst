@@ -279,9 +279,9 @@ its layout picture. Each finding below names the run or test that shows it.
      - moderate
      - ``scripts/drc_extra_rules.sh`` runs the extra rules alone, two decks
        at a time.
-     - drc-extra-2 in ``runs/closure_3.rst`` and drc-extra-3 in
-       ``runs/closure_4.rst``: three decks found nothing, the maximal deck
-       did not finish either time; open.
+     - drc-extra-2 in ``runs/closure_3.rst``, drc-extra-3 and drc-extra-4
+       (signoff-all-5's GDS) in ``runs/closure_4.rst``: three decks found
+       nothing, the maximal deck did not finish any time; open.
    * - C9
      - The flat boundary arrivals break the partition's own port budgets:
        hold delay cells on ``rx0_first`` at the top and a 3.5 ns path from

@@ -409,9 +409,10 @@ What the chip must add
   fill, and density was not checked.
 * The kit's extra DRC rules on the top. In signoff-all-5 the top's sign-off
   ran the main rules only (590 rules), and the partition's ran 862 with the
-  extra rules included. Separate runs of the extra rules on the top found
-  nothing in the wells, front-end and back-end decks, but the maximal deck
-  was stopped each time before its end, so it has not reported on the top.
+  extra rules included. Separate runs of the extra rules on the top, the
+  last on signoff-all-5's GDS, found nothing in the wells, front-end and
+  back-end decks, but the maximal deck was stopped each time before its
+  end, so it has not reported on the top.
 * LVS of the whole chip. The top's LVS treated the partitions and the SRAMs
   as black boxes, and the partition's LVS the SRAMs.
 * Antenna protection of your wires into the block, since the abstract has no

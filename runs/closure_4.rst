@@ -295,3 +295,26 @@ Maximal deck                   not finished stopped at 1 h 36 min
 The maximal deck held 11 GB eleven minutes after its start. When the top's
 sign-off run of signoff-all-5 began, free memory fell from 17 GB to 3 GB in
 half a minute, and the memory guard stopped the deck, as it was set to do.
+
+Extra DRC rules on the top, fourth try (drc-extra-4)
+----------------------------------------------------
+
+``scripts/drc_extra_rules.sh 2`` ran on signoff-all-5's final top GDS, two
+decks at a time, from the end of that run's project checks. Only the views
+step of signoff-all-5, two runs of ``make ci`` and clock-3's tree stages ran
+beside it, and free memory never fell below 14 GB.
+
+============================== ============ =================
+Deck                           Result       Time
+============================== ============ =================
+Wells (``nwell``, ``nbulay``)  0 items      48 min
+Front end, recommended rules   0 items      16 min
+Back end, recommended rules    0 items      12 min
+Maximal deck                   not finished stopped at 2 h 14 min
+============================== ============ =================
+
+The maximal deck started at 16:08 and held 16 GB after two hours. It writes
+no progress, and it was stopped by hand at 18:22, before the end of the
+working session, with no result. The three other decks found nothing on the
+final layout. The maximal deck therefore has not reported on the top; it
+needs a window of more than 2 h 14 min with nothing after it.

@@ -533,3 +533,15 @@ it has one, is the file named in the last column.
      - top registers 0.404 and 0.308 ns from their mean at the tree stage,
        0.505 and 0.364 ns at global route; target not met
      - ``closure_4.rst``
+   * - drc-extra-4
+     - ``ecb79de``, signoff-all-5's top GDS
+     - machias_bf
+     - extra DRC rules, two decks at a time, after signoff-all-5; maximal
+       deck stopped by hand after 2 h 14 min
+     -
+     -
+     -
+     -
+     - wells, front end and back end 0; maximal not finished
+     -
+     - ``closure_4.rst``
