@@ -22,9 +22,9 @@ Views
 
 ``make views`` writes the views of each level into ``build/views/LEVEL/``.
 The views are not kept in the repository, so you build them from a checkout.
-The views of release 1.1 come from signoff-all-5's checkout of ``ecb79de``,
-whose design files, flow and constraints the tag ``release-1.1`` keeps
-unchanged.
+The views of release 1.1 come from signoff-all-5's checkout of ``ecb79de``.
+Release 1.1 is commit ``8d7d17c``, whose design files, flow and constraints
+equal ``ecb79de``'s, so a checkout of either rebuilds them.
 The target takes the final layouts as they stand
 (``results/.../base/6_final.odb`` of the partition, ``results/.../eco/6_final.odb``
 of the top) and builds one only where it is missing. It takes sign-off's
