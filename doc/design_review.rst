@@ -305,3 +305,185 @@ its layout picture. Each finding below names the run or test that shows it.
      - The timing ECO gives clock sinks over 170 ps at the slow corner a
        buffer of their own.
      - signoff-all-4: 132 ps, no clock pin over.
+
+Release 1.2 review
+------------------
+
+The changes proposed for release 1.2 were reviewed against the statement of
+work and the plan. They are a top clock trunk on the upper metals with
+matched partition feeds, a register file whose angle table has word clock
+gates and one shared read multiplexer, and a study of the partitions' clock
+power. The cases were worked from release 1.1's recorded
+figures (signoff-all-5, skew-5 and clock-3 in ``runs/closure_4.rst``) and the
+proposal's targets. Arrivals that the records do not give were estimated with
+a model of each buffer chain in OpenSTA, on the kit's Liberty and the flow's
+layer resistance and capacitance scaled by 1.11 for the slow corner and 0.89
+for the fast corner, so they are estimates and not figures of a project run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The proposal performs a host read of an angle word only in a core
+       cycle in which no event can be accepted. While the sequencer is idle,
+       with the partitions out of reset and MBIST idle, an event can be
+       accepted in every cycle, because ``accept_event`` then waits only for
+       ``tx_valid_q``. A read of ``ANGLE_T0_0`` after the table is loaded and
+       before the first transmit is therefore never performed.
+       ``ahb_hreadyout`` stays low without limit, the slave has no time-out,
+       and only a core reset ends the access, with ERROR.
+     - serious
+     - Hold the read only in the cycle in which an event is accepted, the
+       one cycle in which the sequencer uses the multiplexer. The next event
+       can be accepted at the earliest 1,540 cycles later, so a read waits
+       one core cycle (8.333 ns) at most, which adds at most one fabric
+       cycle with ``ahb_hreadyout`` low. The proposal's wording must change.
+     - A unit testbench of the register file: a read of every angle word
+       with the sequencer idle and ``tx_valid`` low completes. It must be
+       seen to hang once on a register file built to the present wording.
+   * - D2
+     - One multiplexer takes the event's angle (``tx_angle_q``) as its
+       select in the accept cycle and the host's entry
+       (``host_address[7:4]``, held in fabric flops) in every other cycle.
+       Its outputs feed ``line_step``, ``pixel_step``, ``line_delay`` and
+       ``pixel_delay``, so ``u_ahb.host_address`` reaches 96 sequencer flops
+       whose clock gates are enabled by ``accept_event`` and ``issue``.
+       Nothing there follows from ``u_regs.u_request_sync``. Sign-off's
+       crossing check accepts held data only where the destination's select,
+       enable or clock gate follows from a listed synchronizer, so the top
+       fails it on these paths, although they never carry a host value into
+       the sequencer.
+     - serious
+     - Copy the host's entry and term (``host_address[7:2]``) into core
+       flops loaded when the synchronized request is first seen, and take
+       the multiplexer's host select from that copy. ``host_address`` then
+       reaches only flops whose enable follows from the synchronizer, and
+       the shared multiplexer lies wholly in the core domain. The crossing's
+       reason in the top's sign-off configuration names the copy.
+     - Sign-off's crossing check on the synthesized top, with no path from
+       ``u_ahb.host_address`` into ``u_sequencer``.
+   * - D3
+     - A read of ``ANGLE_TL_5`` is due in the core cycle in which an event
+       for angle 2 is accepted. The sequencer must latch T0, TL and TP of
+       angle 2 and the host must get TL of angle 5. If the read data is
+       still captured in that cycle, as ``read_access`` does today, the host
+       gets TL of angle 2. If the host's select wins instead, angle 2 forms
+       with the terms of angle 5. A read of ``ANGLE_TL_2`` in the accept
+       cycle of angle 2 needs the same entry and is right either way. The
+       interface document states no outcome for these cases, because
+       release 1.1 reads the table through two multiplexers.
+     - serious
+     - The hold of D1 delays the read's data capture and its acknowledge
+       together, so ``host_read_data`` is loaded on the same core edge that
+       raises ``host_acknowledge``. The data is then still before the
+       acknowledge reaches the fabric through its two synchronizer flops,
+       and it stays still until the next request, as the crossing's reason
+       states today. The interface states the order: the sequencer wins, the
+       read returns the addressed word one core cycle later, and you see at
+       most one more fabric cycle of wait.
+     - The unit testbench of the register file: a read request swept from
+       three cycles before to three after an accept, for another entry and
+       for the same entry, each term, checking the terms latched by the
+       sequencer and the read data. It must be seen to fail once with the
+       read captured in the accept cycle.
+   * - D4
+     - A host write of ``ANGLE_TP_3`` is performed in the core cycle in
+       which an event for angle 3 is accepted. The interface document gives
+       firmware a rule (the entry must not change while its transmit can
+       arrive) but no outcome, which the statement of work asks for where
+       two requests meet on one resource. With word clock gates the outcome
+       rests on one clock edge, at which the gated word flops and the
+       sequencer's gated step and delay registers all change. The event
+       latches the old word only if hold is met between them at the fast
+       corner.
+     - minor
+     - The interface states that the event latches the old word and that
+       later events use the new one. Writes to the table never wait.
+     - The unit testbench of the register file (a write of each term of the
+       entry in its accept cycle), and the top's sign-off hold at the fast
+       corner on the paths from the word flops to the step and delay
+       registers.
+   * - D5
+     - Stages 800 to 1,000 um apart give the trunk about 1 ns only on the
+       upper metals with the wide rule. In the chain model, six
+       sg13g2_buf_16 stages 1,000 um apart on double-width Metal5 (0.34 ohm
+       and 0.10 fF per um) take 1.06 ns at the slow corner and 0.48 ns at
+       the fast corner, with 85 ps of slew at the slow corner and 59 ps at
+       the typical one. On the flow's signal wire (2.07 ohm and 0.173 fF per
+       um), which is how release 1.1's feeds were routed, each stage takes
+       0.45 ns, 2.70 ns in all, with 431 ps of slew at the slow corner and
+       345 ps at the typical one, over the 150 ps limit. The hook makes the
+       trunk's nets after the tree builder, so the tree builder's rule
+       option does not reach them, and the proposal checks no routed layer.
+     - serious
+     - The hook gives its trunk and tap nets the rule and the Metal5 to
+       TopMetal1 range by name. A layer range for every clock net is not
+       used, because it would also move the register tree's inner nets and
+       the ``clk_fabric`` tree onto Metal5 and TopMetal1. The trunk is built
+       to 150 ps at the slow corner.
+     - The clock report, with the slew at every trunk buffer input at each
+       corner and the layers and width of every routed trunk net, failing on
+       a stage over 150 ps at the slow corner or a trunk segment below
+       Metal5. Sign-off's clock slew at the typical corner.
+   * - D6
+     - Putting free and gated sinks on shared levels cannot bring the top's
+       registers within 0.30 ns of their mean after the tree stage. The
+       gated flops alone span 0.623 ns on signoff-all-5's tree (2,989 flops
+       from 5.832 to 6.455 ns, skew-5), so whatever the mean, one of them
+       lies at least 0.31 ns from it. Level balancing moves only the free
+       flops. The 48 word gates add 1,152 gated flops in groups of 24, each
+       group behind an sg13g2_slgcp_1 and leaves of its own, and release
+       1.1's gated flops hang 0.6 to 1.1 ns behind their gates.
+     - moderate
+     - Balance the gates against each other too, by delaying the clock pin
+       of every gate whose flops are early, as clock-3's second variant did
+       (72 of 84 gates, one cell each, 0.308 ns), with the 48 word gates
+       included. Until then the target stays in ``signoff/pending`` with its
+       figure.
+     - The skew measurement after the tree stage (the pending skew row), and
+       sign-off's port skew on the extraction.
+   * - D7
+     - The partition's memories kept +0.067 ns of hold at the fast corner,
+       and their input hold grows with the clock slew at ``A_CLK``. In the
+       kit's fast 512x64 view, ``A_ADDR`` needs 0.392 ns at 66 ps of clock
+       slew, 0.431 ns at 112 ps and about 0.46 ns at 150 ps (4 ps of data
+       slew). A memory feed rebuilt with weaker buffers to save clock power,
+       whose slew at ``A_CLK`` rises from 66 to 150 ps at the fast corner,
+       costs an address input about 0.07 ns with its lead unchanged, more
+       than the least margin left. The record does not name the pin of that
+       margin. The memory nets take no cell, so repair cannot fix it.
+     - moderate
+     - A change to a partition memory feed keeps both the lead and the
+       ``A_CLK`` slew of each memory no worse than release 1.1's at both
+       corners. The top's partition pin and register targets are taken
+       again from the new partition's slow view, since its insertion delay
+       is made of the memory feed and lead.
+     - The partition's sign-off hold at the fast corner, the memory-path
+       report, and the clock report of lead and ``A_CLK`` slew at every
+       memory, before and after.
+
+The following cases were worked and showed no fault. In the chain model the
+trunk scales from the slow to the fast corner nearly as the cell trees do
+(0.45 for the trunk and 0.43 for delay cells, against 0.435 for the top's
+registers and 0.441 for the partition's in release 1.1's views). With the
+partition pins at 1.5 ns and the top's registers at 3.5 ns at the slow
+corner, the partition's registers come about 0.02 ns after the top's at the
+fast corner, where the model puts release 1.1's at about 0.12 ns. The lower
+arrivals cut the pessimism of the 5% derates across each partition port by
+about 0.09 ns, so hold from a partition flop to a top flop changes by about
+-0.01 ns and from a top flop to a partition flop by about +0.18 ns, before
+the credit for the trunk that both now share. A top memory led by 1.5 ns at
+the slow corner is led by about 0.65 ns at the fast corner, against about
+0.38 ns that ``A_DIN`` needs there (its hold of 0.37 ns, 0.11 ns of derates
+and 0.05 ns of uncertainty, less about 0.15 ns of clock-to-output and wire).
+Dropping ``seed_write_data[31:0]`` is
+safe, because no access is performed while a seed write waits. The word
+gates open on ``scan_en`` in shift, and their flops reset asynchronously
+without a clock. No mode times a scan capture cycle, as in release 1.1, and
+the proposal's cell saving was not recomputed here.
