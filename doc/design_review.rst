@@ -487,3 +487,13 @@ safe, because no access is performed while a seed write waits. The word
 gates open on ``scan_en`` in shift, and their flops reset asynchronously
 without a clock. No mode times a scan capture cycle, as in release 1.1, and
 the proposal's cell saving was not recomputed here.
+
+The register file change that C6 proposed is applied with the fixes of D1 to
+D4, and D2's copy holds the host's entry in five core flops. Its unit
+testbench (``tests/register_file/run_register_file.sh``) covers D1, D3 and D4,
+and must see three register files built to rejected rules fail: one that
+holds a read while an event can be accepted (D1), one that captures the read
+in the accept cycle (D3), and one whose host select wins. The top's crossing
+check (D2) and fast-corner hold (D4) wait for the next synthesis and layout of
+the top. A synthesis of the register file alone gives 5,131 cells against
+9,574 for release 1.1's (specification, Size plan).

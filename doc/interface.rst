@@ -173,3 +173,13 @@ most recently written to any SEED_LO address. A seed written while an angle
 is forming takes effect from a line that is not defined. An angle's table
 entry is latched when its event is accepted, so firmware must not change it
 while a transmit of that angle can arrive.
+
+The angle table has one read port, which the sequencer and the host share,
+and the sequencer wins. When a transmit event is accepted in the core cycle in
+which a host read of any ANGLE word would be performed, the read is performed
+in the next core cycle instead. It returns the word's current value, and you
+see at most one more fabric cycle with ``ahb_hreadyout`` low. Because an event
+is never accepted in two consecutive cycles, a read waits at most once. Writes
+to the table never wait. A write performed in the cycle in which the same
+entry's event is accepted takes effect after the load, so that angle uses the
+old value.

@@ -456,11 +456,35 @@ Total                                                     5,103  29,798
 Most of the flops follow directly from the function. The angle table holds
 16 x 3 x 24 = 1,152 bits, the line buffer 48 x 16 = 768, the frame output
 6 x 64 = 384 with its output register, and the estimator's reference window
-4 x 64 = 256. The register file is the largest unit because the angle table
-is held in flops, each with its own write enable, and is read through two
-16-way multiplexers, one for the sequencer's load at each accepted event and
-one for firmware reads. In single-unit syntheses the table accounts for about
-8,400 of the register file's 9,577 cells.
+4 x 64 = 256. In that synthesis the register file is the largest unit,
+because every angle table flop has its own write enable and the table is read
+through two 16-way multiplexers, one for the sequencer's load at each accepted
+event and one for firmware reads. The table takes about 8,400 of its cells.
+
+The register file has been reworked since. Each angle table word is clocked
+through its own clock gate, so its 24 flops need no enable. The sequencer's
+load and firmware reads share one 16-way multiplexer of the three terms, with
+the order given in the interface document (Registers). Firmware's entry
+reaches that multiplexer from a copy in five core flops, taken when the
+request is first seen, so that no fabric flop drives the sequencer. The
+staged low half of a seed goes to the sequencer straight from its staging
+flops, which drops a 32-bit copy. Until the top is synthesized again, the
+register file's size rests on a synthesis of the unit alone with the top's
+settings (``tests/register_file/synth_cells.tcl``, Yosys 0.69), so the
+figures below are estimates. On release 1.1's register file this synthesis
+gives 61 cells more than the top synthesis above.
+
+========================== ====== =========== ====== ======= ==========
+Register file              Flops  Clock gates Cells  Buffers Area (um2)
+========================== ====== =========== ====== ======= ==========
+Release 1.1 (``8d7d17c``)  1,302  0           9,574  963     135,537
+Reworked                   1,275  48          5,131  397     100,183
+========================== ====== =========== ====== ======= ==========
+
+The cell counts include the buffers, which the floorplan stage removes. With
+the unit's saving of 4,443 cells the top is estimated at about 25,360 cells,
+and the sign-off's count without buffers and tie cells at about 23,830
+(27,706 less the unit's 3,877).
 
 The specification's limit for the top is 28,000 cells. The sign-off counts
 the synthesized netlist without buffers and tie cells against it and fails

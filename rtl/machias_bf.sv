@@ -442,6 +442,7 @@ module machias_bf (
   register_file u_regs (
     .clk                   (clk_core),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .host_request          (host_request),
     .host_address          (host_address),
     .host_write            (host_write),
@@ -450,6 +451,7 @@ module machias_bf (
     .host_read_data        (host_read_data),
     .scale_shift           (scale_shift),
     .angle_select          (angle_select),
+    .angle_load            (seq_cap_start),
     .angle_t0              (angle_t0),
     .angle_tl              (angle_tl),
     .angle_tp              (angle_tp),

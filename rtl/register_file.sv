@@ -3,6 +3,7 @@
 module register_file (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             host_request,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]      host_address,
@@ -13,6 +14,7 @@ module register_file (
   output logic [31:0]      host_read_data,
   output logic [2:0]       scale_shift,
   input  logic [3:0]       angle_select,
+  input  logic             angle_load,
   output logic [23:0]      angle_t0,
   output logic [23:0]      angle_tl,
   output logic [23:0]      angle_tp,
@@ -44,6 +46,9 @@ module register_file (
 
   logic              request_seen;
   logic              seed_request_held;
+  logic              entry_copied;
+  logic [3:0]        host_entry;
+  logic              table_wait;
   logic              access;
   logic              write_access;
   logic              read_access;
@@ -69,9 +74,10 @@ module register_file (
   logic [5:0]        status_clear;
   logic [5:0]        irq_enable;
   logic [31:0]       seed_low;
-  logic [15:0][23:0] angle_t0_table;
-  logic [15:0][23:0] angle_tl_table;
-  logic [15:0][23:0] angle_tp_table;
+  logic [31:0]       seed_high;
+  logic [2:0][15:0][23:0] angle_table;
+  logic [3:0]        table_index;
+  logic [23:0]       table_term;
   logic [31:0]       read_value;
 
   // Synchronize the request
@@ -84,8 +90,26 @@ module register_file (
     .q     (request_seen)
   );
 
-  // Perform each request once, while no seed write is waiting
-  assign access = request_seen && !host_acknowledge && !seed_write_request;
+  // Copy the host's table entry into core flops when the request is first
+  // seen, so that the fabric's held address never reaches the sequencer
+  // through the shared read multiplexer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_copied <= 1'b0;
+      host_entry   <= '0;
+    end else begin
+      entry_copied <= request_seen;
+      if (request_seen && !entry_copied) begin
+        host_entry <= host_address[7:4];
+      end
+    end
+  end
+
+  // Perform each request once, while no seed write is waiting. An angle table
+  // read waits for the copy, and while the sequencer loads an entry, because
+  // both share the table's one read multiplexer and the event cannot wait.
+  assign table_wait = angle_selected && !host_write && (angle_load || !entry_copied);
+  assign access = request_seen && !host_acknowledge && !seed_write_request && !table_wait;
   assign write_access = access && host_write;
   assign read_access = access && !host_write;
 
@@ -138,11 +162,7 @@ module register_file (
   always_comb begin
     read_value = '0;
     if (angle_selected) begin
-      unique case (angle_term)
-        2'd0:    read_value[23:0] = angle_t0_table[angle_entry];
-        2'd1:    read_value[23:0] = angle_tl_table[angle_entry];
-        default: read_value[23:0] = angle_tp_table[angle_entry];
-      endcase
+      read_value[23:0] = table_term;
     end else if (fail_selected) begin
       read_value[31] = mbist_failed[fail_index];
       read_value[8:0] = mbist_fail_address[fail_index];
@@ -219,32 +239,57 @@ module register_file (
     end
   end
 
-  // Write the angle table
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      angle_t0_table <= '0;
-      angle_tl_table <= '0;
-      angle_tp_table <= '0;
-    end else if (write_access && angle_selected) begin
-      unique case (angle_term)
-        2'd0:    angle_t0_table[angle_entry] <= host_write_data[23:0];
-        2'd1:    angle_tl_table[angle_entry] <= host_write_data[23:0];
-        default: angle_tp_table[angle_entry] <= host_write_data[23:0];
-      endcase
+  // Write the angle table, one clock gate per word
+  for (genvar term = 0; term < 3; term++) begin : g_term
+    for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+      logic        word_write;
+      logic        word_clk;
+      logic [23:0] stored;
+
+      assign word_write = write_access && angle_selected && angle_term == 2'(term) && angle_entry == 4'(entry);
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (word_write),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stored <= '0;
+        end else begin
+          stored <= host_write_data[23:0];
+        end
+      end
+
+      assign angle_table[term][entry] = stored;
     end
   end
 
-  assign angle_t0 = angle_t0_table[angle_select];
-  assign angle_tl = angle_tl_table[angle_select];
-  assign angle_tp = angle_tp_table[angle_select];
+  // Read the table for the sequencer's load, else for the host
+  assign table_index = angle_load ? angle_select : host_entry;
+  assign angle_t0 = angle_table[0][table_index];
+  assign angle_tl = angle_table[1][table_index];
+  assign angle_tp = angle_table[2][table_index];
 
-  // Stage the low half and hand the whole seed to the sequencer
+  always_comb begin
+    unique case (angle_term)
+      2'd0:    table_term = angle_t0;
+      2'd1:    table_term = angle_tl;
+      default: table_term = angle_tp;
+    endcase
+  end
+
+  // Stage the low half and hand the whole seed to the sequencer. The low half
+  // goes out from its staging flops, which no write can change while a seed
+  // write waits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_low           <= '0;
+      seed_high          <= '0;
       seed_write_request <= 1'b0;
       seed_write_address <= '0;
-      seed_write_data    <= '0;
     end else begin
       if (write_access && seed_low_selected) begin
         seed_low <= host_write_data;
@@ -252,11 +297,13 @@ module register_file (
       if (write_access && seed_high_selected) begin
         seed_write_request <= 1'b1;
         seed_write_address <= host_address[8:3];
-        seed_write_data    <= {host_write_data, seed_low};
+        seed_high          <= host_write_data;
       end else if (seed_write_done) begin
         seed_write_request <= 1'b0;
       end
     end
   end
+
+  assign seed_write_data = {seed_high, seed_low};
 
 endmodule
