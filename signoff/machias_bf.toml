@@ -126,7 +126,7 @@ reason = "level interrupt into the fabric domain"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.host_address", "u_ahb.host_write", "u_ahb.host_write_data"]
-reason = "held from the request until the acknowledge is seen, read only while the synchronized request is high"
+reason = "held from the request until the acknowledge is seen, read only while the synchronized request is high; the register file copies the angle entry (host_address[7:4]) into core flops when the request is first seen, and only that copy selects the angle table's read multiplexer"
 
 [[crossing]]
 scheme = "qualified"

@@ -192,6 +192,7 @@ bad_memory_path_buffer() {
 
 # Test the reference model
 step model python3 model/test_model.py
+step register_file tests/register_file/run_register_file.sh -o build/ci/register_file
 
 # Sign off the function of both levels
 step signoff_top_function signoff_run build/ci/signoff_top_function signoff/machias_bf.toml --only lock,design,bench,coverage,mutants
