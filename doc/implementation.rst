@@ -267,8 +267,11 @@ The tree is built in three steps, all in the clock tree stage:
 1. ``flow/common/macro_clock_detach.tcl`` takes every memory clock pin
    (``A_CLK`` and ``A_BIST_CLK``) off ``clk_core`` before the tree is built,
    so that the tree builder balances the registers and clock gates alone.
-2. The tree builder runs with leaf clusters of at most 8 sinks and buffers
-   100 um apart, because the kit's fanout limit of 8 binds the tree too.
+2. The tree builder runs with leaf clusters of at most 8 sinks, because the
+   kit's fanout limit of 8 binds the tree too, and builds the tree from
+   ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with buffers 100 um apart. The
+   stock tree of ``sg13g2_buf_16`` drew about 1.6 times the clock power for
+   0.06 ns less insertion delay (placement estimates).
 3. ``flow/common/macro_clock.tcl`` hangs each memory on a chain of its own.
    The chain starts at the clock pin, runs down the west edge of the east
    column and along the memory's channel, with an ``sg13g2_buf_16`` every
@@ -348,37 +351,57 @@ their input hold (0.7 to 1.05 ns at the slow corner) exceeds a flop's
 clock-to-output and the memory nets take no buffer. Each partition's clock
 pin must lead the top's flops by the partition's own insertion delay, so
 that the flops on both sides of its ports are balanced. And the flops behind
-the 84 clock gates must meet the free flops. The flow does this in three
+the top's clock gates must meet the free flops. The flow does this in three
 steps around the tree builder:
 
 1. ``flow/machias_bf/clock_prepare.tcl`` takes the clock pins of the three
    memories and the four partitions off ``clk_core`` before the tree is built.
-2. The tree builder builds the register tree with buffers 300 um apart and
-   leaves of at most 8 sinks, the kit's fanout limit. With buffers every
-   100 um the top's tree was 29 stages and 8 ns deep at the slow corner.
-3. ``flow/machias_bf/clock_finish.tcl`` then works at the slow corner with
-   placement parasitics. It puts delay cells ahead of the free leaves until
-   their flops meet the mean of the gated ones, and gives each partition and
-   each memory a chain of ``sg13g2_buf_16`` from the clock port, 250 um apart,
-   with delay cells at its head until the pin meets its target. The target of
-   a partition is the mean arrival of the top's flops less the insertion
-   delay that its timing view gives (``max_clock_tree_path``), and that of a
-   memory is the arrival of the earliest flop on its inputs less
-   ``MEMORY_CLOCK_LEAD`` (1.3 ns). The lead covers the memory's hold of up
-   to 1.05 ns and the 5% derates on a feed that shares no clock path with
-   the tree, less a flop's clock-to-output. The chain to ``u_group3`` is
-   5 mm long, so the hook first delays the register tree at its root until
-   every partition's target lies beyond its chain.
+2. The tree builder builds the register tree from ``sg13g2_buf_4`` and
+   ``sg13g2_buf_8`` with buffers 300 um apart and leaves of at most 8 sinks,
+   the kit's fanout limit. It counts the trees below the clock gates, so the
+   gated flops meet the free ones without delay cells at the leaves. With
+   buffers every 100 um the top's tree was 29 stages and 8 ns deep at the
+   slow corner.
+3. ``flow/machias_bf/clock_finish.tcl`` then builds one trunk from the clock
+   port for the partitions, the memories and the register tree, and times
+   it at the slow corner with placement parasitics.
+
+The trunk is laid from the floorplan. It runs down from the port
+(x = 1,585 um on the north edge) to a band 150 um below the memories' pins,
+east along that band to the centre of the four partition pins, and down to
+a spine 40 um above the partition row. From the spine's centre two matched
+arms of two stages each run to the midpoints between the pin pairs, where
+one buffer feeds the two partition pins of its side. Every trunk stage is an
+``sg13g2_buf_16`` at most 900 um from the next. The trunk's nets carry a
+rule of double width and spacing (``clock_trunk``), and global routing puts
+every non-leaf clock net on Metal4 to TopMetal1
+(``flow/machias_bf/route_prepare.tcl``). The four partition pins lie on
+equal paths of seven stages.
+
+The register tree's root hangs on a branch from the trunk buffer nearest to
+it, and the memories each on a branch from the trunk buffer nearest to their
+clock pins. The hook delays the register tree at its branch's head until the
+mean arrival of the top's flops equals the latest partition pin plus the
+partition's insertion delay from its timing view (``max_clock_tree_path``),
+and each memory's branch until the memory leads the earliest flop on its
+inputs by ``MEMORY_CLOCK_LEAD`` (1.5 ns). The lead covers the memory's hold
+of up to 1.05 ns and the 5% derates on a feed that shares only the trunk
+with the tree, less a flop's clock-to-output.
+
+The platform's clock wire is right for the register tree on the lower
+layers but seven times too resistive for the trunk. The hook therefore reads
+the trunk's arrivals with a Metal4 and Metal5 wire under the double rule,
+and adds the register tree's own delay, from its root to each flop, as the
+platform's wire gives it.
 
 After that the hook reads the SDC again with the tree built, so the port
 budgets follow the tree, and repairs setup and hold at both corners.
 
-Because the memory pins and the partitions leave the tree, you can check the
-result in the hook's own lines in the flow's log (``4_1_cts.log``), for
-example::
+You can check the result in the hook's own lines in the flow's log
+(``4_1_cts.log``), for example::
 
-  Partition u_group3: clock pin 3.857 ns for 3.929 ns, 20 buffers, 1 delay cells
-  Memory u_compound/u_accumulator/u_bank0/u_macro: 129 flops from 4.990 ns, clock pin 3.673 ns, 3 buffers, 5 delay cells
+  Partition u_group3: clock pin at 1.403 ns
+  Top tree delayed by 2 cells at its branch: core flops at 3.468 ns, latest partition pin 1.406 ns, target 3.446 ns
 
 The project's skew target for the top's ``clk_core`` registers is 0.30 ns
 from their mean arrival at the slow corner after the tree stage, on

@@ -45,7 +45,7 @@ case $stage in
     ;;
   floorplan)
     # The level's hooks from the clock tree on are inputs of those stages
-    inputs=("$root"/flow/common/*.tcl $(ls "$root"/flow/"$level"/*.tcl | grep -v -E '/(clock_[a-z_]+|memory_scan|partition_antennas)\.tcl$')
+    inputs=("$root"/flow/common/*.tcl $(ls "$root"/flow/"$level"/*.tcl | grep -v -E '/(clock_[a-z_]+|memory_scan|partition_antennas|route_prepare)\.tcl$')
       "$config" $(partition_files))
     previous=synth
     ;;

@@ -110,7 +110,7 @@ proc split_group {net group tag} {
     set sy [expr {$sy + $y}]
   }
   set n [llength $group]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $tag]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $tag]
   set child [odb::dbNet_create $block "${tag}_net"]
   $child setSigType CLOCK
   foreach iterm $group {
@@ -259,73 +259,143 @@ foreach item $free {
 puts [format "Free leaves: %d of %d delayed by %d cells, free flops from %.3f to %.3f ns against gated %.3f ns" \
   $delayed [llength $free] $cells [mean [lmap item $free {lindex $item 1}]] [mean $after] $gated_mean]
 
-# Build a chain of buffers from the clock port to a point, its first buffer
-# at the port and then one every feed_spacing, and return the chain's first
-# input with its count of buffers. The chain runs down from the port to the
-# point's height, then along it. The delay cells that a feed takes go ahead
-# of its first buffer, so that none of them drives a long wire.
-proc build_chain {tag tx ty sink_net} {
-  set block [ord::get_db_block]
-  set length [expr {abs($::port_y - $ty) + abs($::port_x - $tx)}]
-  set count [expr {max(1, int(ceil($length / $::feed_spacing)))}]
-  set net $::clock_root
-  for {set i 0} {$i <= $count} {incr i} {
-    set along [expr {$length * $i / double($count)}]
-    if {$along <= abs($::port_y - $ty)} {
-      set x $::port_x
-      set y [expr {$::port_y - $along}]
-    } else {
-      set x [expr {$::port_x + ($tx > $::port_x ? 1 : -1) * ($along - abs($::port_y - $ty))}]
-      set y $ty
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "clock_feed_${tag}_$i"]
-    [$buffer findITerm A] connect $net
-    if {$i == $count} {
-      set net $sink_net
-    } else {
-      set net [odb::dbNet_create $block "clock_feed_${tag}_${i}_net"]
-      $net setSigType CLOCK
-    }
-    [$buffer findITerm X] connect $net
-    place_cell $buffer $x $y
-    if {$i == 0} {
-      set first [$buffer findITerm A]
-    }
-  }
-  return [list $first [expr {$count + 1}]]
-}
+# Clock trunk
+# The partition pins, the top memories and the register tree hang on one
+# trunk from the port, with a buffer at most trunk_spacing apart. Its nets
+# carry a double width and spacing rule, and global routing takes them to
+# Metal5 and TopMetal1 as non-leaf clock nets. The trunk runs down from the
+# port to a band below the memories' pins, along it to the centre of the
+# partition pins, and down to a spine just above the partition row. There
+# two matched arms of two stages each feed the pins in pairs.
+set ::trunk_spacing 900.0
+set ::trunk_nets {}
+set ::trunk_points {}
+create_ndr -name clock_trunk -spacing {Metal1:Metal5 *2 TopMetal1 *1} -width {Metal1:Metal5 *2 TopMetal1 *1}
 
-# A feed to a macro's clock pins ends 12 um outside the macro's edge that
-# holds them
-proc build_feed {inst pins} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set tag [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-  set sink_box [[$inst findITerm [lindex $pins 0]] getBBox]
-  set inst_box [$inst getBBox]
-  set sx [expr {([$sink_box xMin] + [$sink_box xMax]) / 2.0 / $dbu}]
-  if {[$sink_box yMin] - [$inst_box yMin] < [$inst_box yMax] - [$sink_box yMax]} {
-    set sy [expr {[$inst_box yMin] / double($dbu) - 12.0}]
-  } else {
-    set sy [expr {[$inst_box yMax] / double($dbu) + 12.0}]
-  }
-  return [build_chain $tag $sx $sy [[$inst findITerm [lindex $pins 0]] getNet]]
-}
-
-# Add delay cells at the head of a chain until the pin meets its target, and
-# return the pin's arrival with the number of cells added
-proc delay_feed {tag first pin target} {
+# Two estimates of the clock wires
+# The trunk lies on Metal4 and Metal5 under the double rule, where the
+# platform's clock wire is seven times too resistive, and the register tree
+# lies on the lower layers, where that wire is right. Trunk arrivals are read
+# with the trunk's wire, and the register tree's own delay, from its root to
+# each flop, with the platform's.
+proc trunk_wires {} {
+  set_wire_rc -clock -resistance 3.4e-4 -capacitance 1.1e-4
   estimate_parasitics -placement
+}
+
+proc tree_wires {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# Arrival at each clk_core register clock pin, as the register tree's root
+# sees the trunk and each flop sees the tree
+proc register_arrivals {} {
+  tree_wires
+  set root [clock_arrival $::register_root]
+  set arrivals [dict create]
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  trunk_wires
+  set shift [expr {[clock_arrival $::register_root] - $root}]
+  dict for {pin arrival} $arrivals {
+    dict set arrivals $pin [expr {$arrival + $shift}]
+  }
+  return $arrivals
+}
+
+proc trunk_buffer {name source x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  place_cell $buffer $x $y
+  lappend ::trunk_nets $net
+  lappend ::trunk_points [list $source $x $y]
+  return $net
+}
+
+# Point at a distance along a path of points
+proc path_point {points along} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set segment [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$along <= $segment} {
+      set t [expr {$segment > 0 ? $along / $segment : 0.0}]
+      return [list [expr {$ax + ($bx - $ax) * $t}] [expr {$ay + ($by - $ay) * $t}]]
+    }
+    set along [expr {$along - $segment}]
+  }
+  return [lindex $points end]
+}
+
+# Lay buffers along a path from a source net, the first at the path's start
+# and the rest at equal steps of at most trunk_spacing, and return the net
+# of the last one, which runs on to the path's end
+proc build_path {tag source points} {
+  set length 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  set count [expr {max(1, int(ceil($length / $::trunk_spacing - 0.01)))}]
+  set net $source
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [path_point $points [expr {$length * $i / double($count)}]] x y
+    set net [trunk_buffer "clock_trunk_${tag}_$i" $net $x $y]
+  }
+  return $net
+}
+
+# The trunk's buffer input nearest to a point, as a net with its place
+proc trunk_tap {x y} {
+  set best {}
+  set distance 1e9
+  foreach item $::trunk_points {
+    lassign $item net tx ty
+    set d [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $item
+    }
+  }
+  return $best
+}
+
+# Move a macro's clock pins from the net that clock_prepare.tcl gave them
+# onto another
+proc move_clock_pins {inst pins net} {
+  set old [[$inst findITerm [lindex $pins 0]] getNet]
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+    odb::dbNet_destroy $old
+  }
+}
+
+# Add delay cells ahead of a branch's first buffer until the pin meets its
+# target, and return the pin's arrival with the number of cells added
+proc delay_feed {tag first pin target source x y} {
+  trunk_wires
   set arrival [clock_arrival $pin]
   set added 0
   foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
     while {$arrival < $target - $::feed_tolerance && $added < 24} {
-      set head [insert_head "clock_delay_${tag}_$added" $master $::clock_root [list $first] $::port_x $::port_y]
-      estimate_parasitics -placement
+      set head [insert_head "clock_delay_${tag}_$added" $master $source [list $first] $x $y]
+      trunk_wires
       set later [clock_arrival $pin]
       if {$later > $target + $::feed_tolerance} {
-        remove_head $head $::clock_root
-        estimate_parasitics -placement
+        remove_head $head $source
+        trunk_wires
         break
       }
       set first [$head findITerm A]
@@ -336,37 +406,78 @@ proc delay_feed {tag first pin target} {
   return [list $arrival $added]
 }
 
-proc core_mean {} {
-  set arrivals {}
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne ""} {
-      lappend arrivals $arrival
-    }
-  }
-  return [mean $arrivals]
+# The same for a list of flop clock pins
+proc tree_arrivals {pins} {
+  tree_wires
+  set root [clock_arrival $::register_root]
+  set arrivals [lmap pin $pins {clock_arrival $pin}]
+  trunk_wires
+  set shift [expr {[clock_arrival $::register_root] - $root}]
+  return [lmap arrival $arrivals {expr {$arrival + $shift}}]
 }
 
-# The flow sources this file inside a procedure, so the chains' settings
+proc core_mean {} {
+  return [mean [dict values [register_arrivals]]]
+}
+
+# The flow sources this file inside a procedure, so the trunk's settings
 # are global
-set ::feed_spacing 250.0
 set ::feed_tolerance 0.1
 set port [$block findBTerm clk_core]
 set ::clock_root [$port getNet]
 set port_box [$port getBBox]
-set ::port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-set ::port_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 2.0}]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 2.0}]
 set tree_loads {}
 foreach iterm [$::clock_root getITerms] {
   lappend tree_loads $iterm
 }
 
-# Partition clock feeds
+# Trunk geometry from the partition pins and the memories
+set partitions {}
+set memories {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "channel_group"} {
+    lassign [iterm_location [$inst findITerm clk_core]] px py
+    lappend partitions [list $inst $px $py]
+  } elseif {[string match RM_IHPSG13_* $master]} {
+    lappend memories $inst
+  }
+}
+set partitions [lsort -real -index 1 $partitions]
+if {[llength $partitions] != 4} {
+  utl::error FLW 941 "The trunk expects 4 partitions, found [llength $partitions]"
+}
+set pin_xs [lmap item $partitions {lindex $item 1}]
+set pin_y [tcl::mathfunc::max {*}[lmap item $partitions {lindex $item 2}]]
+set centre [expr {([lindex $pin_xs 0] + [lindex $pin_xs 3]) / 2.0}]
+set west_arm [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2.0}]
+set east_arm [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2.0}]
+set spine_y [expr {$pin_y + 40.0}]
+set memory_y [tcl::mathfunc::min {*}[lmap inst $memories {expr {[[$inst getBBox] yMin] / double($dbu)}}]]
+set band_y [expr {$memory_y - 150.0}]
+
+# Trunk, arms and legs
+set centre_net [build_path main $::clock_root [list [list $port_x $port_y] [list $port_x $band_y] \
+  [list $centre $band_y] [list $centre $spine_y]]]
+set main_points $::trunk_points
+foreach side {west east} arm [list $west_arm $east_arm] pair {{0 1} {2 3}} {
+  set arm_net [build_path $side $centre_net [list [list $centre $spine_y] [list $arm $spine_y]]]
+  set leg_net [build_path ${side}_legs $arm_net [list [list $arm $spine_y] [list $arm $spine_y]]]
+  foreach index $pair {
+    move_clock_pins [lindex $partitions $index 0] {clk_core} $leg_net
+  }
+}
+set ::trunk_points $main_points
+puts [format "Clock trunk: %d buffers, centre at x %.1f, band at y %.1f, spine at y %.1f" \
+  [llength $::trunk_nets] $centre $band_y $spine_y]
+
+# Partition insertion delay
 # The partition's flops lie behind its own tree, whose insertion delay its
-# timing view gives as max_clock_tree_path. Its clock pin must lead the top's
-# flops by that much, so that the flops on both sides of its ports are
-# balanced. The far partitions' chains are longer than the top's tree less
-# that delay, so the top's tree is delayed at its root to make room.
+# timing view gives as max_clock_tree_path. The top's flops must lag the
+# partition pins by that much, so that the flops on both sides of each
+# partition port are balanced.
 set latency 0.0
 foreach lib $::env(SLOW_LIB_FILES) {
   if {[string match */channel_group_slow.lib $lib]} {
@@ -376,37 +487,31 @@ foreach lib $::env(SLOW_LIB_FILES) {
   }
 }
 puts "Partition insertion delay at the slow corner: $latency ns"
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "channel_group"} {
-    lappend partitions [list $inst {*}[build_feed $inst clk_core]]
-  }
-}
-estimate_parasitics -placement
+trunk_wires
 set latest 0.0
 foreach item $partitions {
-  set latest [expr {max($latest, [clock_arrival "[[lindex $item 0] getName]/clk_core"])}]
+  set arrival [clock_arrival "[[lindex $item 0] getName]/clk_core"]
+  puts [format "Partition %s: clock pin at %.3f ns" [[lindex $item 0] getName] $arrival]
+  set latest [expr {max($latest, $arrival)}]
 }
-set wanted [expr {$latest + $latency + $::feed_tolerance}]
-# The top tree's root hangs on a buffered trunk from the port, so that the
-# root delay cells drive no long wire: in the first routed top, a delay cell
-# on the 1.3 mm wire to the root made the estimated tree 1.2 ns slower than
-# the extracted one.
-set root_net [odb::dbNet_create $block "clock_trunk_root_net"]
-$root_net setSigType CLOCK
+set wanted [expr {$latest + $latency}]
+
+# Register tree
+# The register tree's root hangs on a branch from the nearest trunk buffer,
+# and the delay it needs to meet the partitions goes at the branch's head.
 set root_buffer [$block findInst clkbuf_0_clk_core]
 if {$root_buffer eq "NULL"} {
   utl::error FLW 940 "The tree has no root buffer clkbuf_0_clk_core"
 }
 lassign [iterm_location [$root_buffer findITerm A]] tx ty
 # The tree builder's own repair may have put a buffer between the port and
-# the root, half-way along the wire: the trunk replaces it
+# the root, half-way along the wire: the branch replaces it
 set direct {}
 foreach iterm $tree_loads {
   set inst [$iterm getInst]
   if {$inst ne $root_buffer && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     set out [[$inst findITerm X] getNet]
-    puts "Top tree buffer [$inst getName] taken out ahead of the trunk"
+    puts "Top tree buffer [$inst getName] taken out ahead of the branch"
     foreach load [$out getITerms] {
       if {[$load isInputSignal]} {
         $load disconnect
@@ -419,50 +524,73 @@ foreach iterm $tree_loads {
     lappend direct $iterm
   }
 }
-set tree_loads $direct
-foreach iterm $tree_loads {
+lassign [trunk_tap $tx $ty] tap_net bx by
+set root_net [build_path registers $tap_net [list [list $bx $by] [list $tx $by] [list $tx $ty]]]
+foreach iterm $direct {
   puts "Top tree load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [iterm_location $iterm]"
   $iterm disconnect
   $iterm connect $root_net
 }
-lassign [build_chain trunk $tx $ty $root_net] trunk_first trunk_count
-puts "Top tree trunk: $trunk_count buffers from the port to the root at $tx $ty"
-set tree_loads [list $trunk_first]
-estimate_parasitics -placement
+set ::trunk_points $main_points
+set ::register_root "[$root_buffer getName]/A"
+set branch_first [$block findInst clock_trunk_registers_0]
+set tree_loads [list [$branch_first findITerm A]]
 set root_cells 0
 set mean [core_mean]
-while {$mean < $wanted && $root_cells < 16} {
-  set head [insert_head "clock_root_delay_$root_cells" sg13g2_dlygate4sd3_1 $::clock_root $tree_loads $::port_x $::port_y]
-  set tree_loads [list [$head findITerm A]]
-  estimate_parasitics -placement
-  set mean [core_mean]
-  incr root_cells
+foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+  while {$mean < $wanted - $::feed_tolerance / 2 && $root_cells < 24} {
+    set head [insert_head "clock_root_delay_$root_cells" $master $tap_net $tree_loads $bx $by]
+    set later [core_mean]
+    if {$later > $wanted + $::feed_tolerance / 2} {
+      remove_head $head $tap_net
+      break
+    }
+    set tree_loads [list [$head findITerm A]]
+    set mean $later
+    incr root_cells
+  }
 }
-puts [format "Top tree delayed by %d cells at its root: core flops at %.3f ns, latest partition chain %.3f ns" $root_cells $mean $latest]
-foreach item $partitions {
-  lassign $item inst first count
-  lassign [delay_feed [string map {/ _} [$inst getName]] $first "[$inst getName]/clk_core" [expr {$mean - $latency}]] arrival added
-  puts [format "Partition %s: clock pin %.3f ns for %.3f ns, %d buffers, %d delay cells" [$inst getName] $arrival [expr {$mean - $latency}] $count $added]
-}
+puts [format "Top tree delayed by %d cells at its branch: core flops at %.3f ns, latest partition pin %.3f ns, target %.3f ns" \
+  $root_cells $mean $latest $wanted]
 
 # Memory clock feeds
 # Each top memory leads the earliest flop on its address, data and enable
 # pins by MEMORY_CLOCK_LEAD at the slow corner. That clears the macros' input
-# hold without cells on the memory nets, which stay dont_touch.
+# hold without cells on the memory nets, which stay dont_touch. A feed ends
+# 12 um outside the macro's edge that holds its pins.
 set memory_pins {^A_(ADDR|DIN|MEN|WEN|REN)\[?}
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    continue
+foreach inst $memories {
+  set tag [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+  set sink_box [[$inst findITerm A_CLK] getBBox]
+  set inst_box [$inst getBBox]
+  set sx [expr {([$sink_box xMin] + [$sink_box xMax]) / 2.0 / $dbu}]
+  if {[$sink_box yMin] - [$inst_box yMin] < [$inst_box yMax] - [$sink_box yMax]} {
+    set sy [expr {[$inst_box yMin] / double($dbu) - 12.0}]
+  } else {
+    set sy [expr {[$inst_box yMax] / double($dbu) + 12.0}]
   }
-  lassign [build_feed $inst {A_CLK A_BIST_CLK}] first count
-  estimate_parasitics -placement
-  set arrivals [lmap pin [neighbour_clock_pins $inst $memory_pins] {clock_arrival $pin}]
+  lassign [trunk_tap $sx $sy] tap_net bx by
+  set before [llength $::trunk_nets]
+  set feed_net [build_path $tag $tap_net [list [list $bx $by] [list $sx $by] [list $sx $sy]]]
+  set count [expr {[llength $::trunk_nets] - $before}]
+  move_clock_pins $inst {A_CLK A_BIST_CLK} $feed_net
+  set ::trunk_points $main_points
+  set first [[$block findInst clock_trunk_${tag}_0] findITerm A]
+  set arrivals [tree_arrivals [neighbour_clock_pins $inst $memory_pins]]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   set target [expr {$earliest - $::env(MEMORY_CLOCK_LEAD)}]
-  lassign [delay_feed [string map {/ _} [$inst getName]] $first "[$inst getName]/A_CLK" $target] arrival added
+  lassign [delay_feed $tag $first "[$inst getName]/A_CLK" $target $tap_net $bx $by] arrival added
   puts [format "Memory %s: %d flops from %.3f ns, clock pin %.3f ns, %d buffers, %d delay cells" \
     [$inst getName] [llength $arrivals] $earliest $arrival $count $added]
 }
+
+# Trunk rule
+foreach net $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "Clock trunk nets under the double rule: [llength $::trunk_nets]"
+tree_wires
+
 
 # Strings of single-fanout rebuffer cells
 # Setup repair at placement left strings of up to 26 sg13g2_buf_1 rebuffer

@@ -64,9 +64,12 @@ export ENABLE_DPO = 0
 # The kit's fanout limit of 8 binds the leaves too. Buffers every 100 um
 # gave a tree 29 stages deep and 8 ns long at the slow corner, so they stand
 # 300 um apart. The macros' clock pins are off the tree (clock_prepare.tcl),
-# so it needs no insertion delays of its own.
+# and the tree builder counts the clock gates' own trees, which keeps the
+# gated flops with the free ones. Leaf and tree buffers of drive 4 and 8 draw
+# about half the clock power of drive 16.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 100 -distance_between_buffers 300 -no_insertion_delay
+  -sink_clustering_max_diameter 100 -distance_between_buffers 300 \
+  -buf_list "sg13g2_buf_4 sg13g2_buf_8"
 export PRE_CTS_TCL = $(FLOW_LEVEL)/clock_prepare.tcl
 export POST_CTS_TCL = $(FLOW_LEVEL)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -95,7 +98,7 @@ export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/partition_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/route_prepare.tcl
 
 # Finishing
 # No decap in the fill, it breaks the kit's M1.b
