@@ -279,7 +279,7 @@ The tree is built in three steps, all in the clock tree stage:
    then measures, at the slow corner, the memory's clock against the
    earliest clock of the flops that drive its inputs. It adds
    ``sg13g2_buf_2`` stages at the chain's head until the memory is clocked
-   1.0 ns (``MACRO_CLOCK_LEAD``) to 1.2 ns before that flop. If a chain is
+   1.2 ns (``MACRO_CLOCK_LEAD``) to 1.4 ns before that flop. If a chain is
    too slow, it delays the register tree's root by a buffer instead.
 
 Clocking the memory early clears its input hold of 0.7 to 1.05 ns at the

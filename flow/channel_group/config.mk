@@ -48,13 +48,16 @@ export ENABLE_DPO = 0
 # Clock tree
 # The kit's fanout limit of 8 binds the tree's leaves too. A tree of
 # sg13g2_buf_4 and sg13g2_buf_8 draws about 60% of the clock power of the
-# stock sg13g2_buf_16, for 0.06 ns more insertion delay. At 250 um between
-# buffers the small gated trees' roots drove 16 leaves.
+# stock sg13g2_buf_16. It shrinks more than the memories' sg13g2_buf_16
+# feeds from the slow to the fast corner, so the memories lead their flops by
+# 1.2 ns at the slow corner to keep release 1.1's lead at the fast one, for
+# 0.15 ns more insertion delay. At 250 um between buffers the small gated
+# trees' roots drove 16 leaves.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export PRE_CTS_TCL = $(FLOW_COMMON)/macro_clock_detach.tcl
-export MACRO_CLOCK_LEAD = 1.0
+export MACRO_CLOCK_LEAD = 1.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
