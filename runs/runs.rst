@@ -545,3 +545,58 @@ it has one, is the file named in the last column.
      - wells, front end and back end 0; maximal not finished
      -
      - ``closure_4.rst``
+   * - rebuild-1.1
+     - ``8d7d17c``, clean clone
+     - both
+     - ``make eco-machias_bf``; power check alone at each level
+     -
+     -
+     -
+     -
+     -
+     - power: partition 24.917 mW (clock 10.230), top's own 34.259 mW (clock 18.383)
+     - ``closure_5.rst``
+   * - cgcts-1 to cgcts-7
+     - working trees on rebuild-1.1's placement
+     - channel_group
+     - clock tree stage; cgcts-3 to GDS and timing checks
+     - -0.05 to +0.08 (tree stage)
+     -
+     - +0.13 to +0.27 (tree stage); cgcts-3 -0.085 at sign-off (fast)
+     -
+     -
+     - clock power 16.9 to 6.5 mW (estimate); cgcts-3 fanout 16 on 10 gated roots
+     - ``closure_5.rst``
+   * - trunk-1 to trunk-4
+     - working trees on rebuild-1.1's placement
+     - machias_bf
+     - clock tree stage and global route
+     - +0.17 (trunk-4, global route)
+     -
+     - +0.12 (trunk-4, global route)
+     - 0
+     -
+     - partition pins 1.21 ns, top register mean 3.37 ns (trunk-4, estimates)
+     - ``closure_5.rst``
+   * - regfile-1
+     - ``27d028e``
+     - machias_bf
+     - unit synthesis, unit testbench, locked function checks
+     -
+     -
+     -
+     -
+     -
+     - register file 9,574 to 5,131 cells; top 25,062 standard cells
+     - ``closure_5.rst``
+   * - signoff-all-6a
+     - clean clone of ``47113a1``
+     - both
+     - ``make signoff``, stopped by hand after the partition's flow
+     -
+     -
+     -
+     -
+     -
+     - u_mem0 fast lead 0.385 ns at the tree stage
+     - ``closure_5.rst``

@@ -1,0 +1,240 @@
+Release 1.2: clock latency, clock power and register file
+=========================================================
+
+Release 1.1 rebuilt (rebuild-1.1)
+---------------------------------
+
+``make eco-machias_bf`` ran in a clean clone of release 1.1 (``8d7d17c``)
+on this machine, on the Makefile's thread counts, so that release 1.1's
+layouts could be measured for figures that signoff-all-5 did not record.
+The partition's sign-off power check alone on that layout gave the
+release's 24.917 mW again, split by group as the sign-off command's report
+gives it:
+
+=============================== ============
+Group (partition, typical)      Power (mW)
+=============================== ============
+Clock network                   10.230
+Registers                       7.121
+Combinational                   5.264
+Memories                        2.302
+Total                           24.917
+=============================== ============
+
+The top's power check alone, with each partition counted by its Liberty
+view, gave the top's own share of release 1.1's 133.9 mW (the rest is the
+four partitions' 24.917 mW each):
+
+=============================== ============
+Group (top, typical)            Power (mW)
+=============================== ============
+Clock network                   18.383
+Registers                       13.059
+Combinational                   2.610
+Memories                        0.207
+Total                           34.259
+=============================== ============
+
+The partition's clock network cells, from the check's own per-instance file, are
+1,346 ``sg13g2_buf_16`` tree and leaf buffers (8.3 mW with the memory feeds
+and the tree builder's delay buffers), 62 clock gates (0.17 mW) and 5
+``sg13g2_buf_2``. The stock tree builds every level from ``sg13g2_buf_16``.
+
+Partition clock tree (cgcts-1 to cgcts-6)
+-----------------------------------------
+
+Each variant re-ran the partition's clock tree stage on release 1.1's
+placement (3 threads), with the tree builder's buffer list, buffer distance
+or the memory lead changed. Power is the typical corner with a default
+activity of 0.1 and placement parasitics, so it is higher than sign-off's
+workload figure and serves only to compare. Arrivals are the slow corner's
+register clock pins, slack the stage's own after repair (estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Buffers
+     - Distance (um)
+     - Clock (mW)
+     - Buffers used
+     - Mean arrival (ns)
+     - Roots over fanout 8
+     - Setup, hold (ns)
+   * - release 1.1
+     - stock (``sg13g2_buf_16``)
+     - 100
+     - 16.9
+     - 1,346
+     - 2.150
+     - 0
+     - +0.03, +0.19
+   * - cgcts-1
+     - ``buf_4``, ``buf_8``
+     - 100
+     - 10.5
+     - 1,353
+     - 2.208
+     - 0
+     - +0.03, +0.18
+   * - cgcts-2
+     - ``buf_4``, ``buf_8``
+     - 250
+     - 9.4
+     - 1,081
+     - 2.216
+     - 10
+     - +0.06, +0.23
+   * - cgcts-3
+     - ``buf_4``
+     - 250
+     - 6.5
+     - 1,077
+     - 2.238
+     - 10
+     - -0.05, +0.14
+   * - cgcts-4
+     - ``buf_4``, ``buf_8``
+     - 400
+     - 9.1
+     - 1,065
+     - 2.254
+     - 18
+     - +0.04, +0.13
+   * - cgcts-5
+     - ``buf_4``, lead 1.25 ns
+     - 100
+     - 7.2
+     - 1,357
+     - 2.847
+     - 0
+     - +0.08, +0.13
+   * - cgcts-6
+     - ``buf_4``, ``buf_8``, lead 1.25 ns
+     - 100
+     - 10.6
+     - 1,356
+     - 2.470
+     - 0
+     - +0.03, +0.27
+
+cgcts-3 went on to GDS and views on 5 threads. Sign-off's timing checks on
+it failed on two counts. The roots of ten small gated trees drove 16 leaves
+(``clknet_0_gen_generator[4].u_generator/gen_channel[1].step_clk`` and
+nine more), over the kit's fanout limit of 8, because at 250 um between
+buffers the tree builder needs no level below the root. And hold missed at
+the memories' data inputs by up to 0.085 ns at the fast corner
+(``u_capture/first_data[15]`` to ``u_mem0/u_macro/A_DIN[15]``, 128
+endpoints), where release 1.1 kept +0.067 ns: the weaker tree moves the
+capture flops against the memory's feed differently at the two corners. A
+larger memory lead (cgcts-5, cgcts-6) raised the partition's insertion delay
+by 0.3 to 0.6 ns, which the top's registers would have to follow.
+
+cgcts-1 keeps the stock distance and fanout and costs 0.06 ns of insertion
+delay. A first complete run on it (``47113a1``) was stopped by hand after
+the partition's flow, because the hook's own lines showed the fast-corner
+lead of ``u_mem0`` at 0.385 ns against 0.453 ns in release 1.1, below what
+release 1.1's +0.067 ns of memory hold allows, and cgcts-3 had already
+failed hold there at 0.432 ns. The tree of small buffers shrinks more than
+the memories' ``sg13g2_buf_16`` feeds from the slow to the fast corner.
+cgcts-7 is cgcts-1 with the memories leading their flops by 1.2 ns at the
+slow corner (``MACRO_CLOCK_LEAD``):
+
+=========== ================= ================= =================
+Memory      Fast lead,        Fast lead,        Fast lead,
+            release 1.1       cgcts-1           cgcts-7
+=========== ================= ================= =================
+``u_mem0``  0.453 ns          0.385 ns          0.498 ns
+``u_mem1``  0.531 ns          0.463 ns          0.570 ns
+``u_mem2``  0.543 ns          0.472 ns          0.586 ns
+``u_mem3``  0.556 ns          0.493 ns          0.603 ns
+=========== ================= ================= =================
+
+Its earliest flops at the slow corner moved from about 2.05 to 2.2 ns, so
+the partition's insertion delay grows by about 0.15 ns. cgcts-7 is the
+partition's tree in signoff-all-6 (``faf334c``).
+
+Top clock trunk (trunk-1 to trunk-4)
+------------------------------------
+
+Each run re-ran the top's clock tree stage on release 1.1's placement and,
+from trunk-2 on, global routing too, with a hook after global routing that
+printed the clock arrivals at the slow corner with the global route's
+parasitics (estimates). Release 1.1 feeds each partition pin and memory by
+a chain of its own from the port, ``sg13g2_buf_16`` every 250 um on the
+signal layers, 20 stages and 3.9 ns to ``u_group3``.
+
+trunk-1 built one trunk for all of them (``clock_finish.tcl``): stages at
+most 900 um apart, down from the port, along a band below the memories to
+the centre of the partition pins, and down to a spine above the partition
+row, where two matched arms feed the pins in pairs. The hook put the pins at
+1.386 to 1.392 ns, but the free-leaf step still added 381 delay cells,
+because ``-no_insertion_delay`` keeps the tree builder from counting the
+clock gates' trees.
+
+trunk-2 dropped ``-no_insertion_delay`` and built the tree from
+``sg13g2_buf_4`` and ``sg13g2_buf_8``. The gated flops then met the free
+ones in the tree builder itself (free 3.012 ns, gated 2.955 ns), and the
+free-leaf step added no cell. ``-balance_levels`` (trunk-3) gave the same
+tree. Global routing routed the trunk on Metal1 to Metal3 all the same: the
+floorplan's ``set_routing_layers`` does not reach the routing stage, so the
+trunk's pins arrived at 1.62 ns and the registers at 4.30 ns. With the clock
+layers set before routing to Metal5 and TopMetal1, global routing stopped
+with ``GRT-0229`` (vertical edge usage 65,439 against 3,100); with Metal4 to
+TopMetal1 (``route_prepare.tcl``) it routed with no overflow.
+
+The hook first estimated every clock net with a Metal5 wire, which made the
+register tree look 0.23 ns faster than global routing found it and the trunk
+0.17 ns slower. trunk-4 reads the trunk with that wire and the register tree
+from its root with the platform's, and also left out the tree builder's
+``-root_buf``, which had made 791 tree buffers ``sg13g2_buf_16``.
+
+=============================== ============ ============ ============
+Slow corner, global route       trunk-2      trunk-2,     trunk-4
+                                             Metal4 up
+=============================== ============ ============ ============
+Partition pins (ns)             1.62         1.215-1.219  1.212-1.223
+Top registers, mean (ns)        4.30         3.854        3.373
+Top registers, min to max (ns)  3.96-5.70    3.54-4.55    3.05-4.06
+Top memories (ns)               2.17-2.21    1.94-2.12    1.96-2.12
+Setup, hold (ns)                +0.14,       +0.20,       +0.17,
+                                +0.10        +0.12        +0.12
+=============================== ============ ============ ============
+
+In trunk-4 the partitions' flops (pin plus the partition's 2.04 ns) sit at
+about 3.26 ns against the top's mean of 3.37 ns. The top's registers still
+spread from 0.32 ns before to 0.69 ns after their mean, so the skew target
+of 0.30 ns is not met by this tree either. The trunk-4 settings are those of
+``47113a1``.
+
+On the same estimate as the partition's table (typical corner, activity
+0.1, placement parasitics, release 1.1's netlist), the top's clock network
+fell from 21.4 mW in release 1.1's tree stage (1,406 ``sg13g2_buf_16`` and
+414 delay cells) to 12.9 mW in trunk-4 (1,364 ``sg13g2_buf_8``, 25
+``sg13g2_buf_16`` and 11 delay cells).
+
+Register file (regfile-1)
+-------------------------
+
+The register file's angle table now has one clock gate for each 24-bit word
+and one read multiplexer that the sequencer's load and the host read share,
+and the unused copy of the seed's low half is gone (review C6, and D1 to D4
+of the release 1.2 review). A host read of an angle word waits in a core
+cycle in which an event is accepted, and the host's entry is copied into
+core flops when the request is first seen.
+
+=============================== =========== ===========
+Register file, unit synthesis   Release 1.1 ``27d028e``
+=============================== =========== ===========
+Cells                           9,574       5,131
+Flops                           1,302       1,275
+Clock gates                     0           48
+=============================== =========== ===========
+
+The top's synthesis with the flow's settings gave 25,062 standard cells,
+against 29,798 in release 1.1, with 5,076 flops and 132 clock gates.
+``tests/register_file/run_register_file.sh`` passed 6 of 6: three seeds of
+seven tests on the register file, and its three bad cases, each of which
+failed as it must. The locked function checks passed: design 14 of 14,
+bench 16 of 16, coverage 99.7% of lines and 97.7% of branches, mutants 27
+of 30 and 19 of 20.
