@@ -388,6 +388,14 @@ inputs by ``MEMORY_CLOCK_LEAD`` (1.5 ns). The lead covers the memory's hold
 of up to 1.05 ns and the 5% derates on a feed that shares only the trunk
 with the tree, less a flop's clock-to-output.
 
+Leaves far below the trunk reach their flops late. The receive flops of
+``u_sequencer`` lie along the south edge, under the partitions, at the end
+of 1.4 mm of tree down a channel between partitions, and arrived 1.2 to
+1.4 ns after the mean. Each leaf whose flops lie more than 0.3 ns after the
+mean gets a branch of its own from the nearest trunk buffer, down the
+nearest channel, with delay cells at the branch's head until its flops meet
+the mean, and the tree buffers that fed only such leaves are taken out.
+
 The platform's clock wire is right for the register tree on the lower
 layers but seven times too resistive for the trunk. The hook therefore reads
 the trunk's arrivals with a Metal4 and Metal5 wire under the double rule,

@@ -207,6 +207,36 @@ spread from 0.32 ns before to 0.69 ns after their mean, so the skew target
 of 0.30 ns is not met by this tree either. The trunk-4 settings are those of
 ``47113a1``.
 
+trunk-5 adds the late leaves (``clock_finish.tcl``): in trunk-4 the eight
+receive flops of ``u_sequencer`` along the south edge arrived 1.2 to 1.4 ns
+after the mean at the tree stage, at the end of 1.4 mm of tree down the
+channels between partitions. Each leaf over 0.3 ns late now gets a branch
+from the nearest trunk buffer down the nearest channel, with delay cells at
+its head. Five leaves were moved, with 4 or 5 delay cells each, for
+example::
+
+  Late leaf clkbuf_leaf_273_clk_core_regs: 3 flops from 4.885 to 3.463 ns against 3.470 ns, 4 delay cells
+
+=============================== ============ ============
+Top registers, slow corner      trunk-4      trunk-5
+=============================== ============ ============
+Global route, min to max (ns)   3.05-4.06    3.05-3.75
+Global route, mean (ns)         3.373        3.372
+Global route, farthest (ns)     0.69         0.38
+Tree stage, farthest (ns)       1.378        0.412
+Tree stage, flops beyond 0.30   25           12
+Setup, hold at global route     +0.17, +0.12 +0.17, +0.12
+=============================== ============ ============
+
+The tree stage's figures are skew-5's measurement (placement parasitics
+with the platform's clock wire for every net, which makes the trunk's
+branches look slow), so they are estimates; release 1.1 read 1.029 ns and
+915 flops there. The earliest flops are ``u_regs/host_read_data[21]`` and
+the compound accumulator's window registers, 0.31 ns before the mean, and
+the latest the frame output's data and the receive flops, 0.33 to 0.41 ns
+after it. trunk-5 came after signoff-all-6 had started, so it is on main
+(``clock_finish.tcl``) but not in that run.
+
 On the same estimate as the partition's table (typical corner, activity
 0.1, placement parasitics, release 1.1's netlist), the top's clock network
 fell from 21.4 mW in release 1.1's tree stage (1,406 ``sg13g2_buf_16`` and

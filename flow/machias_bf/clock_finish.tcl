@@ -469,6 +469,7 @@ foreach side {west east} arm [list $west_arm $east_arm] pair {{0 1} {2 3}} {
     move_clock_pins [lindex $partitions $index 0] {clk_core} $leg_net
   }
 }
+set all_points $::trunk_points
 set ::trunk_points $main_points
 puts [format "Clock trunk: %d buffers, centre at x %.1f, band at y %.1f, spine at y %.1f" \
   [llength $::trunk_nets] $centre $band_y $spine_y]
@@ -583,6 +584,108 @@ foreach inst $memories {
   puts [format "Memory %s: %d flops from %.3f ns, clock pin %.3f ns, %d buffers, %d delay cells" \
     [$inst getName] [llength $arrivals] $earliest $arrival $count $added]
 }
+
+# Late leaves
+# Leaves far below the trunk, such as those of u_sequencer's receive flops
+# along the south edge, reach their flops about 1 ns after the mean, at the
+# end of 1.4 mm of tree down a channel between the partitions. Each leaf
+# whose flops lie more than late_limit after the mean gets a branch of its
+# own from the nearest trunk buffer down the nearest channel, with delay
+# cells at the branch's head until its flops meet the mean. The tree
+# buffers that fed only such leaves are taken out.
+proc prune_branch {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match clkbuf_* [$inst getName]]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Arrival at each register clock pin, keyed by the database's pin
+proc iterm_arrivals {} {
+  tree_wires
+  set root [clock_arrival $::register_root]
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals [sta::sta_to_db_pin $pin] $arrival
+    }
+  }
+  trunk_wires
+  set shift [expr {[clock_arrival $::register_root] - $root}]
+  return [dict map {iterm arrival} $arrivals {expr {$arrival + $shift}}]
+}
+
+set late_limit 0.3
+set all_arrivals [iterm_arrivals]
+set mean [mean [dict values $all_arrivals]]
+set boxes [lsort -real -index 0 [lmap item $partitions {
+  set box [[lindex $item 0] getBBox]
+  list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}]]
+set channels {}
+foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+  lappend channels [expr {([lindex $left 1] + [lindex $right 0]) / 2.0}]
+}
+set late_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set loads [leaf_loads $inst]
+  set known [lmap iterm $loads {expr {[dict exists $all_arrivals $iterm] ? [dict get $all_arrivals $iterm] : [continue]}}]
+  if {[llength $known] == 0 || [mean $known] < $mean + $late_limit} {
+    continue
+  }
+  set leaf_mean [mean $known]
+  set pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  lassign [iterm_location [$inst findITerm A]] lx ly
+  set cx [lindex $channels 0]
+  foreach x $channels {
+    if {abs($x - $lx) < abs($cx - $lx)} {
+      set cx $x
+    }
+  }
+  set ::trunk_points $all_points
+  lassign [trunk_tap $cx $spine_y] source bx by
+  set ::trunk_points $main_points
+  set old [[$inst findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  prune_branch $old
+  set tag late_$late_leaves
+  set net [build_path $tag $source [list [list $bx $by] [list $cx $by] [list $cx $ly] [list $lx $ly]]]
+  [$inst findITerm A] connect $net
+  set first [[$block findInst clock_trunk_${tag}_0] findITerm A]
+  trunk_wires
+  set arrival [mean [lmap pin $pins {clock_arrival $pin}]]
+  set added 0
+  foreach master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    while {$arrival < $mean - $::feed_tolerance / 2 && $added < 24} {
+      set head [insert_head "clock_late_${late_leaves}_$added" $master $source [list $first] $bx $by]
+      trunk_wires
+      set later [mean [lmap pin $pins {clock_arrival $pin}]]
+      if {$later > $mean + $::feed_tolerance / 2} {
+        remove_head $head $source
+        trunk_wires
+        break
+      }
+      set first [$head findITerm A]
+      set arrival $later
+      incr added
+    }
+  }
+  puts [format "Late leaf %s: %d flops from %.3f to %.3f ns against %.3f ns, %d delay cells" \
+    [$inst getName] [llength $pins] $leaf_mean $arrival $mean $added]
+  incr late_leaves
+}
+puts "Late leaves fed from the trunk: $late_leaves"
 
 # Trunk rule
 foreach net $::trunk_nets {
