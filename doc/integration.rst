@@ -103,6 +103,17 @@ sign-off's form 6.439 ns. On the partition the two forms agreed within
 0.001 ns on the six ports that were compared. The typical and fast corners were
 not compared.
 
+Flat timing (``scripts/flat_timing.sh``) reads the top's hand-off SDCs of
+each mode at the slow and fast corners, so it times both levels with the
+constraints that you receive. Before timing, it checks that every port delay
+equals the budget of the project's SDC with the written arrival added or
+taken off, and that the reference register's flat arrival lies within
+0.010 ns of the written one. The top's own session saw each partition as its
+timing model, whereas the flat run links the partition's netlist and
+extraction, so only the partitions' clock pin loads can set the two
+arrivals apart. With ideal clocks the flat run reads the project's SDC
+instead, since the written arrivals belong to the routed tree.
+
 Pins
 ----
 

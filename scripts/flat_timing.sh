@@ -10,7 +10,7 @@ group=$signoff_out/channel_group/layout/final.v
 top_spef=$signoff_out/machias_bf/parasitics/CORNER.spef
 group_spef=$signoff_out/channel_group/parasitics/CORNER.spef
 out=$root/build/flat
-sdc=$root/sdc
+sdc=
 corners="slow_1p08V_125C fast_1p32V_m40C"
 modes="func shift mbist"
 estimate=0
@@ -25,8 +25,12 @@ usage: $0 [--top FILE] [--group FILE] [--top-spef FILE] [--group-spef FILE]
 FILE is a level's database (.odb) or final netlist (.v). CORNER in a SPEF path
 stands for the corner's name. --estimate takes placement parasitics from the
 databases in place of SPEF, or marks the SPEF given with a netlist as such an
-estimate. The constraints are DIR/machias_bf_MODE.sdc. --report names a script
-that reports on the linked design in place of the timing reports.
+estimate. The constraints are the top's hand-off SDCs written by make views,
+DIR/machias_bf_MODE_CORNER.sdc (default build/views/machias_bf). With
+--ideal-clocks they are the project's own DIR/machias_bf_MODE.sdc (default
+sdc), since the hand-off figures carry the routed clock arrival. --report
+names a script that reports on the linked design in place of the timing
+reports.
 EOF
   exit 2
 }
@@ -52,6 +56,22 @@ done
 # Read the func SDC with its case analysis, as sign-off does
 unset FLOW_SCAN_FREE ABSTRACT_VIEW
 
+# Take the hand-off constraints, or the project's own with ideal clocks
+if [ -z "$sdc" ]; then
+  if [ $ideal = 1 ]; then
+    sdc=$root/sdc
+  else
+    sdc=$root/build/views/machias_bf
+  fi
+fi
+constraints() {
+  if [ $ideal = 1 ]; then
+    echo "$sdc/machias_bf_$1.sdc"
+  else
+    echo "$sdc/machias_bf_$1_$2.sdc"
+  fi
+}
+
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 mkdir -p "$out"
@@ -64,6 +84,15 @@ for file in "$top" "$group"; do
     echo "FAIL missing level input $file"
     missing=1
   fi
+done
+for corner in $corners; do
+  for mode in $modes; do
+    file=$(constraints "$mode" "$corner")
+    if [ ! -s "$file" ]; then
+      echo "FAIL missing constraints $file (make views writes them)"
+      missing=1
+    fi
+  done
 done
 if [ $missing = 1 ]; then
   echo "flat timing: FAIL, inputs missing"
@@ -172,7 +201,8 @@ run_session() {
     $sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$sram_corner.lib" \
   FLAT_TOP_NETLIST=$top_netlist FLAT_GROUP_NETLIST=$group_netlist \
   FLAT_TOP_SPEF=$top_file FLAT_GROUP_SPEF=$group_file \
-  FLAT_SDC=$sdc/machias_bf_$mode.sdc FLAT_MODE=$mode FLAT_CORNER=$corner \
+  FLAT_SDC=$(constraints "$mode" "$corner") FLAT_BUDGETS=$root/sdc/machias_bf_$mode.sdc \
+  FLAT_MODE=$mode FLAT_CORNER=$corner \
   FLAT_ESTIMATE=$estimate FLAT_IDEAL=$ideal FLAT_ROOT=$root FLAT_REPORT=$report \
     /usr/bin/time -f "flat_timing: $mode at $corner took %e s, %M KB" \
     sta -no_init -no_splash -exit "$root/scripts/flat_timing.tcl" > "$log" 2>&1
@@ -234,7 +264,7 @@ done
 for corner in $corners; do
   for mode in $modes; do
     log=$out/flat_${mode}_${corner}.log
-    if ! grep -h '^\(RESULT\|PORTS\|BOUNDARY\|CLOCK\|MACRO\|FAIL\|ESTIMATE\)' "$log"; then
+    if ! grep -h '^\(DELAYS\|RESULT\|PORTS\|BOUNDARY\|CLOCK\|MACRO\|FAIL\|ESTIMATE\)' "$log"; then
       echo "FAIL $mode at $corner gave no result, see $log"
       status=1
     fi

@@ -21,11 +21,120 @@ proc finish {} {
 }
 
 # Check the inputs
-foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_GROUP_NETLIST) \
-                $::env(FLAT_TOP_SPEF) $::env(FLAT_GROUP_SPEF) $::env(FLAT_SDC)] {
+set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_GROUP_NETLIST) \
+  $::env(FLAT_TOP_SPEF) $::env(FLAT_GROUP_SPEF) $::env(FLAT_SDC)]
+if {!$::env(FLAT_IDEAL)} {
+  lappend inputs $::env(FLAT_BUDGETS)
+}
+foreach file $inputs {
   if {![file readable $file] || [file size $file] == 0} {
     fail "missing input $file"
   }
+}
+if {$failures} {
+  finish
+}
+
+# Tell the hand-off constraints from the project's own
+proc read_lines {file} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  return $lines
+}
+set sdc_lines [read_lines $::env(FLAT_SDC)]
+set helper [expr {[lsearch -regexp $sdc_lines {source\s+\S*/sdc\.tcl|at_mean_arrival|mean_clock_arrival}] >= 0}]
+set handoff [expr {[lsearch -regexp $sdc_lines {reaches the reference register}] >= 0}]
+if {$::env(FLAT_IDEAL) && $handoff} {
+  fail "$::env(FLAT_SDC) is a hand-off SDC, whose figures carry the routed clock arrival, and the clocks are ideal"
+}
+if {!$::env(FLAT_IDEAL) && $helper} {
+  fail "$::env(FLAT_SDC) needs the sign-off helper, read the hand-off SDC that make views writes"
+}
+if {$failures} {
+  finish
+}
+
+# Read each clock's reference register and every port delay of the hand-off SDC
+set handoff_references {}
+set handoff_delays {}
+if {!$::env(FLAT_IDEAL)} {
+  set index 0
+  foreach line $sdc_lines {
+    incr index
+    if {[regexp {^\s*# (\w+) reaches the reference register (\S+)$} $line -> clock name]} {
+      set next [lindex $sdc_lines $index]
+      if {![regexp {^\s*# at (-?[0-9.]+) ns \(late\) and (-?[0-9.]+) ns \(early\), and its registers at (-?[0-9.]+) ns on average\.$} \
+             $next -> late early mean]} {
+        fail "cannot read the arrival of $clock's reference register in line [expr {$index + 1}] of $::env(FLAT_SDC)"
+        continue
+      }
+      dict set handoff_references $clock [list $name $late $early $mean]
+    } elseif {[regexp {^\s*set_(input|output)_delay\M} $line]} {
+      if {![regexp {^\s*set_(input|output)_delay -clock (\w+) -(max|min) (-?[0-9.]+) (.+)$} $line -> direction clock side value target]} {
+        fail "cannot read line $index of $::env(FLAT_SDC): [string trim $line]"
+        continue
+      }
+      lappend handoff_delays [list $direction $clock $side $value [string trim $target]]
+    }
+  }
+  if {![dict size $handoff_references]} {
+    fail "$::env(FLAT_SDC) names no reference register"
+  }
+  if {[lsearch -regexp $sdc_lines "^# Hand-off constraints at the $corner corner,"] < 0} {
+    fail "$::env(FLAT_SDC) is not written for the $corner corner"
+  }
+}
+
+# Hold every hand-off figure to the project's budget and the written arrival
+if {!$::env(FLAT_IDEAL) && [dict size $handoff_references]} {
+  set variables {}
+  set budgets {}
+  set index 0
+  foreach line [read_lines $::env(FLAT_BUDGETS)] {
+    incr index
+    if {[regexp {^\s*set (\w+) \[at_mean_arrival (\w+)\]} $line -> variable clock]} {
+      dict set variables $variable $clock
+    } elseif {[regexp {^\s*set_(input|output)_delay\M} $line]} {
+      if {![regexp {^\s*set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (-?[0-9.]+) (.+)$} $line -> direction variable side value target]
+          || ![dict exists $variables $variable]} {
+        fail "cannot read line $index of $::env(FLAT_BUDGETS): [string trim $line]"
+        continue
+      }
+      lappend budgets [list $direction [dict get $variables $variable] $side $value [string trim $target]]
+    }
+  }
+  if {[llength $budgets] != [llength $handoff_delays]} {
+    fail "$::env(FLAT_SDC) has [llength $handoff_delays] port delays, $::env(FLAT_BUDGETS) [llength $budgets]"
+  }
+  set checked 0
+  foreach budget $budgets delay $handoff_delays {
+    if {$budget eq "" || $delay eq ""} {
+      break
+    }
+    lassign $budget direction clock side value target
+    lassign $delay handoff_direction handoff_clock handoff_side handoff_value handoff_target
+    set label "set_${direction}_delay -$side on $target"
+    if {[list $direction $clock $side $target] ne [list $handoff_direction $handoff_clock $handoff_side $handoff_target]} {
+      fail "$label in $::env(FLAT_BUDGETS) stands against set_${handoff_direction}_delay -clock $handoff_clock -$handoff_side on $handoff_target"
+      continue
+    }
+    if {![dict exists $handoff_references $clock]} {
+      fail "$label: $clock has no reference register"
+      continue
+    }
+    lassign [dict get $handoff_references $clock] name late early
+    set arrival [expr {$side eq "max" ? $late : $early}]
+    set expected [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
+    # Allow for the rounding of the figure and of the written arrival
+    if {abs($handoff_value - $expected) > 0.0015} {
+      fail [format "%s is %.3f ns, the budget %s ns and the arrival %.3f ns of %s give %.3f ns" \
+        $label $handoff_value $value $arrival $name $expected]
+      continue
+    }
+    incr checked
+  }
+  puts "DELAYS [llength $handoff_delays] port delays of the hand-off SDC, $checked equal to the budget and the written arrival"
 }
 if {$failures} {
   finish
@@ -155,43 +264,7 @@ if {$failures} {
   finish
 }
 
-# Count port budgets from the top's own registers
-# The SDC puts its port delays at the mean clock arrival of the registers
-# that it sees (at_mean_arrival). In the top's sign-off the partitions and
-# memories are macros, which that mean leaves out. Here their registers are
-# leaf cells, and counting them moves every core-clock port budget by the
-# partitions' longer tree, so hide them from the helper alone.
-set ::flat_filtered 0
-rename ::sta::all_registers ::sta::flat_all_registers
-proc ::sta::all_registers {args} {
-  set found [uplevel 1 [list ::sta::flat_all_registers {*}$args]]
-  if {[uplevel 1 {namespace current}] ne "::clock_arrival"} {
-    return $found
-  }
-  incr ::flat_filtered
-  set pins [expr {[lsearch -regexp $args {^-(clock|data|output)_pins$}] >= 0}]
-  set kept {}
-  foreach object $found {
-    set cell [expr {$pins ? [get_cells -of_objects $object] : $object}]
-    if {[regexp {^([^/]+)/} [get_full_name $cell] -> parent] && $parent in $::groups} {
-      continue
-    }
-    if {[get_property [get_property $cell liberty_cell] is_memory]} {
-      continue
-    }
-    lappend kept $object
-  }
-  return $kept
-}
-
-# Load the mode's constraints as sign-off does, with the tree built
-if {!$::env(FLAT_IDEAL)} {
-  set ::clock_tree_built 1
-}
-foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE [lindex [split $corner _] 0]] {
-  set ::$name $value
-  set ::env($name) $value
-}
+# Load the mode's constraints
 cd $::env(FLAT_ROOT)
 puts "Reading $::env(FLAT_SDC)"
 if {[catch {uplevel #0 [list source $::env(FLAT_SDC)]} message]} {
@@ -212,18 +285,34 @@ sta::set_gated_clk_checks_enabled 1
 # Read the top's parasitics again, since the port loads came later
 read_parasitics $::env(FLAT_TOP_SPEF)
 
-# Check where the port budgets count from
-set references [lsort [array names ::clock_arrival::chosen]]
-if {[llength $references] && !$::flat_filtered} {
-  fail "the port budgets were measured with the partitions' registers in"
-}
-foreach key $references {
-  regexp {^([^,]+),(.*)$} $key -> clock pin
-  if {[regexp {^([^/]+)/} $pin -> parent] && $parent in $groups} {
-    fail "port budgets on $clock count from $pin, inside a partition"
+# Hold each reference register's flat arrival to the one written in the SDC.
+# The top's own session saw each partition as its timing model, so only the
+# partitions' clock pin loads set the two apart.
+set tolerance 0.010
+dict for {clock reference} $handoff_references {
+  lassign $reference name late early mean
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    fail "$clock reference register $name is not in the flat design"
+    continue
   }
-  puts [format "PORTS %s %s %s from %s, mean arrival %.3f ns" \
-    $mode $corner $clock $pin [mean_clock_arrival $clock]]
+  set flat_late [get_property $pin arrival_max_rise]
+  set flat_early [get_property $pin arrival_min_rise]
+  if {$flat_late eq "" || $flat_early eq "" || abs($flat_late) > 1e6} {
+    fail "$clock reference register $name has no clock arrival"
+    continue
+  }
+  puts [format "PORTS %s %s %s from %s, written late %.3f early %.3f, flat late %.3f early %.3f ns" \
+    $mode $corner $clock $name $late $early $flat_late $flat_early]
+  foreach side {late early} written [list $late $early] flat [list $flat_late $flat_early] {
+    if {abs($flat - $written) > $tolerance} {
+      fail [format "%s reference register %s arrives %.3f ns %s in the flat design and %.3f ns in %s" \
+        $clock $name $flat $side $written $::env(FLAT_SDC)]
+    }
+  }
+}
+if {$failures} {
+  finish
 }
 
 # Hand the linked design to another report

@@ -83,8 +83,12 @@ fi
 needs signoff_machias_bf eco_machias_bf &&
   step signoff_machias_bf signoff run signoff/machias_bf.toml -j 3 --record --out build/signoff/machias_bf
 
+# Hand-off views of both levels, on sign-off's extractions. Flat timing and
+# the port budget report read the top's hand-off SDCs.
+needs views eco_machias_bf flow_channel_group && step views make views
+
 # Project checks on the routed levels
-needs flat_timing signoff_channel_group signoff_machias_bf && step flat_timing scripts/flat_timing.sh
+needs flat_timing signoff_channel_group signoff_machias_bf views && step flat_timing scripts/flat_timing.sh
 needs clock_report signoff_channel_group signoff_machias_bf && step clock_report scripts/clock_report.sh
 needs utilization flow_channel_group eco_machias_bf && step utilization make utilization
 needs memory_paths_channel_group flow_channel_group &&
@@ -107,12 +111,9 @@ needs bad_scan_shift_machias_bf eco_machias_bf &&
   step bad_scan_shift_machias_bf tests/cases/scan_shift_top_cut/run.sh $top/6_final.odb build/flow/channel_group/views/6_final.v
 
 # Partition port budgets against the flat run's boundary arrivals
-needs port_budgets signoff_channel_group signoff_machias_bf && step port_budgets scripts/port_budget_report.sh
-needs bad_port_budget_tight signoff_channel_group signoff_machias_bf &&
+needs port_budgets signoff_channel_group signoff_machias_bf views && step port_budgets scripts/port_budget_report.sh
+needs bad_port_budget_tight signoff_channel_group signoff_machias_bf views &&
   step bad_port_budget_tight tests/cases/port_budget_tight/run.sh
-
-# Hand-off views of both levels
-needs views eco_machias_bf flow_channel_group && step views make views
 
 if [ $failed -eq 0 ]; then
   echo "signoff_all: every step passed" | tee -a "$summary"
