@@ -97,10 +97,10 @@ memory-paths:
 signoff-channel_group: views-channel_group
 	signoff run signoff/channel_group.toml -j 6 --out build/signoff/channel_group
 
-flat-timing:
+flat-timing: views
 	scripts/flat_timing.sh
 
-clock-report:
+clock-report: views
 	scripts/clock_report.sh
 
 utilization:

@@ -170,10 +170,11 @@ foreach clock {clk_core clk_fabric} {
     fail "$clock: no register on a port path"
     continue
   }
-  if {[catch {mean_clock_arrival $clock} mean]} {
-    fail "$clock: no mean clock arrival: $mean"
+  if {![dict exists $handoff_references $clock]} {
+    fail "$clock: the hand-off SDC gives no mean clock arrival"
     continue
   }
+  set mean [lindex [dict get $handoff_references $clock] 3]
   set rows {}
   foreach row [arrivals $pins] {
     lassign $row name late early

@@ -89,7 +89,16 @@ needs views eco_machias_bf flow_channel_group && step views make views
 
 # Project checks on the routed levels
 needs flat_timing signoff_channel_group signoff_machias_bf views && step flat_timing scripts/flat_timing.sh
-needs clock_report signoff_channel_group signoff_machias_bf && step clock_report scripts/clock_report.sh
+needs clock_report signoff_channel_group signoff_machias_bf views && step clock_report scripts/clock_report.sh
+
+# Flat timing fails on each of its bad inputs
+flat_inputs="build/signoff/machias_bf/layout/final.v build/signoff/channel_group/layout/final.v
+  build/signoff/machias_bf/parasitics/slow_1p08V_125C.spef build/signoff/channel_group/parasitics/slow_1p08V_125C.spef"
+for case in flat_missing_instance flat_missing_spef flat_negative_slack flat_unexpected_warning; do
+  needs bad_$case signoff_channel_group signoff_machias_bf && step bad_$case tests/cases/$case/run.sh $flat_inputs
+done
+needs bad_flat_port_reference signoff_channel_group signoff_machias_bf views &&
+  step bad_flat_port_reference tests/cases/flat_port_reference/run.sh $flat_inputs build/views/machias_bf
 needs utilization flow_channel_group eco_machias_bf && step utilization make utilization
 needs memory_paths_channel_group flow_channel_group &&
   step memory_paths_channel_group env STA_DATABASE=$group/6_final.odb STA_SPEF=$group/6_final.spef \
