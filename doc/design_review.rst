@@ -246,9 +246,13 @@ its layout picture. Each finding below names the run or test that shows it.
        came from its own annotation check.
      - moderate
      - Port budgets count from the top's own registers, as in the top's
-       sign-off, and the run fails on any unexplained warning.
+       sign-off, and the run fails on any unexplained warning. Since release
+       1.2 flat timing reads the top's hand-off SDCs, whose port delays
+       carry the reference register's arrival as written numbers, and fails
+       where that register's flat arrival is more than 0.010 ns off.
      - flat-2 and signoff-all-2 (setup +0.145 ns, hold +0.005 ns);
-       ``flat_unexpected_warning``, ``flat_port_reference``.
+       ``flat_unexpected_warning``, ``flat_port_reference`` (a written
+       arrival 2 ns late).
    * - C5
      - The partition's grid had Metal5 only over the memories.
      - moderate
