@@ -270,8 +270,10 @@ The tree is built in three steps, all in the clock tree stage:
 2. The tree builder runs with leaf clusters of at most 8 sinks, because the
    kit's fanout limit of 8 binds the tree too, and builds the tree from
    ``sg13g2_buf_4`` and ``sg13g2_buf_8`` with buffers 100 um apart. The
-   stock tree of ``sg13g2_buf_16`` drew about 1.6 times the clock power for
-   0.06 ns less insertion delay (placement estimates).
+   stock tree of ``sg13g2_buf_16`` drew about 1.6 times the clock power. The
+   clock gates are clustered in groups of at most 4 within 100 um: the stock
+   clusters reached 1.5 mm across, and the flops of the gate at the end of
+   such a leaf missed hold at the fast corner.
 3. ``flow/common/macro_clock.tcl`` hangs each memory on a chain of its own.
    The chain starts at the clock pin, runs down the west edge of the east
    column and along the memory's channel, with an ``sg13g2_buf_16`` every

@@ -154,6 +154,32 @@ Its earliest flops at the slow corner moved from about 2.05 to 2.2 ns, so
 the partition's insertion delay grows by about 0.15 ns. cgcts-7 is the
 partition's tree in signoff-all-6 (``faf334c``).
 
+signoff-all-6's partition (see below) then missed hold by 0.060 ns at the
+fast corner on one scan data input, ``u_capture/first_data[127]`` to
+``gen_capture[1].captured[63]/SCD``. The capture clock reaches that gate
+through ``clkbuf_leaf_0_clk_core``, an ``sg13g2_buf_8`` on a 302 fF net,
+because the tree builder clusters the clock gates in groups of up to 4 with
+a maximum diameter of 1,569 um (``CTS-0029``), and the stock
+``sg13g2_buf_16`` had hidden the long leaf. cgcts-8 is cgcts-7 with the gates
+clustered within 100 um (``-macro_clustering_max_diameter 100``). It went
+to GDS and views on 5 threads, and sign-off's timing, clock and power checks
+alone passed on it:
+
+=============================== ============ ============
+Partition, sign-off checks      rebuild-1.1  cgcts-8
+=============================== ============ ============
+Setup (slow), hold (fast) (ns)  +0.264,      +0.491,
+                                +0.010       +0.032
+Clock latency (ns)              about 2.0    2.327
+Clock slew (ps)                 not read     91
+Clock network power (mW)        10.230       6.571
+Total power (mW)                24.917       21.213
+=============================== ============ ============
+
+The fast-corner memory leads at the tree stage are 0.507 to 0.612 ns.
+cgcts-8's settings are on main after signoff-all-6 and have not yet had a
+complete run.
+
 Top clock trunk (trunk-1 to trunk-4)
 ------------------------------------
 

@@ -46,16 +46,17 @@ export SCAN_MAX_LENGTH = 700
 export ENABLE_DPO = 0
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree's leaves too. A tree of
-# sg13g2_buf_4 and sg13g2_buf_8 draws about 60% of the clock power of the
-# stock sg13g2_buf_16. It shrinks more than the memories' sg13g2_buf_16
-# feeds from the slow to the fast corner, so the memories lead their flops by
-# 1.2 ns at the slow corner to keep release 1.1's lead at the fast one, for
-# 0.15 ns more insertion delay. At 250 um between buffers the small gated
-# trees' roots drove 16 leaves.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# The kit's fanout limit of 8 binds the leaves. A tree of sg13g2_buf_4 and
+# sg13g2_buf_8 draws about 60% of the clock power of the stock
+# sg13g2_buf_16. It shrinks more than the memories' sg13g2_buf_16 feeds from
+# the slow to the fast corner, so the memories lead their flops by 1.2 ns at
+# the slow corner to keep release 1.1's lead at the fast one. The stock
+# clustering gave the clock gates clusters 1.5 mm across, and one gate's
+# flops missed hold by 0.06 ns at the fast corner at the end of such a leaf.
+# At 250 um between buffers the small gated trees' roots drove 16 leaves.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -buf_list "sg13g2_buf_4 sg13g2_buf_8" \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 100
 export PRE_CTS_TCL = $(FLOW_COMMON)/macro_clock_detach.tcl
 export MACRO_CLOCK_LEAD = 1.2
 export SKIP_CTS_REPAIR_TIMING = 1
