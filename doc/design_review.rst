@@ -501,3 +501,19 @@ in the accept cycle (D3), and one whose host select wins. The top's crossing
 check (D2) and fast-corner hold (D4) wait for the next synthesis and layout of
 the top. A synthesis of the register file alone gives 5,131 cells against
 9,574 for release 1.1's (specification, Size plan).
+
+The clock changes follow D5 to D7 with two departures. The trunk's nets
+carry the double rule by name, but this OpenROAD sets a routing layer range
+only for all clock nets together (``set_routing_layers -clock``), which
+global routing applies to the non-leaf clock nets. Metal5 to TopMetal1
+stopped global routing (``GRT-0229``, vertical edge usage 65,439 against
+3,100), so the range is Metal4 to TopMetal1 and takes in the register tree's
+inner nets too. The clock report does not yet check the trunk's layers and
+slews, so D5's coverage is the layers seen in trunk-4's global route and
+sign-off's clock slew. D6's balancing of the gates against each other is not
+built. Instead each leaf more than 0.3 ns late is fed from the trunk
+(trunk-5 in ``runs/closure_5.rst``), and the skew target stays in
+``signoff/pending``. For D7 the partition's memory feeds keep their
+``sg13g2_buf_16`` chains and their ``A_CLK`` slew, and the memories lead
+their flops by 1.2 ns instead of 1.0 ns at the slow corner, which keeps the
+fast-corner lead above release 1.1's at every memory (cgcts-7 and cgcts-8).
