@@ -373,7 +373,7 @@ The trunk is laid from the floorplan. It runs down from the port
 east along that band to the centre of the four partition pins, and down to
 a spine 40 um above the partition row. From the spine's centre two matched
 arms of two stages each run to the midpoints between the pin pairs, where
-one buffer feeds the two partition pins of its side. Every trunk stage is an
+each partition pin has a buffer of its own. Every trunk stage is an
 ``sg13g2_buf_16`` at most 900 um from the next. The trunk's nets carry a
 rule of double width and spacing (``clock_trunk``), and global routing puts
 every non-leaf clock net on Metal4 to TopMetal1

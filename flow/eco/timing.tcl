@@ -315,10 +315,12 @@ set clock_slew_buffers 0
 dict for {net pins} $slow_sinks {
   set xs {}
   set ys {}
+  # Use the pins' own places: a partition's origin lies 1.4 mm from its
+  # clock pin
   foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-    lappend xs $x
-    lappend ys $y
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]

@@ -462,10 +462,12 @@ set band_y [expr {$memory_y - 150.0}]
 set centre_net [build_path main $::clock_root [list [list $port_x $port_y] [list $port_x $band_y] \
   [list $centre $band_y] [list $centre $spine_y]]]
 set main_points $::trunk_points
+# Each pin has a leg of its own from the arm's end: one buffer driving both
+# 660 um legs gave the pins 170 ps of slew at the slow corner
 foreach side {west east} arm [list $west_arm $east_arm] pair {{0 1} {2 3}} {
   set arm_net [build_path $side $centre_net [list [list $centre $spine_y] [list $arm $spine_y]]]
-  set leg_net [build_path ${side}_legs $arm_net [list [list $arm $spine_y] [list $arm $spine_y]]]
   foreach index $pair {
+    set leg_net [build_path leg_$index $arm_net [list [list $arm $spine_y] [list $arm $spine_y]]]
     move_clock_pins [lindex $partitions $index 0] {clk_core} $leg_net
   }
 }
