@@ -294,3 +294,50 @@ seven tests on the register file, and its three bad cases, each of which
 failed as it must. The locked function checks passed: design 14 of 14,
 bench 16 of 16, coverage 99.7% of lines and 97.7% of branches, mutants 27
 of 30 and 19 of 20.
+
+First complete run of the changes (signoff-all-6)
+-------------------------------------------------
+
+``make signoff`` ran in a clean clone of ``faf334c`` from 03:32, every stage
+from synthesis on the Makefile's thread counts. It holds the register file
+rework, the top's clock trunk with the tree builder counting the clock
+gates, the trees of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` at both levels and
+the partition memories' 1.2 ns lead. It does not hold the late leaves
+(trunk-5), the partition's gate clustering (cgcts-8), the separate partition
+legs, the ECO's slew buffer placement or flat timing on the hand-off SDCs,
+which came after it started.
+
+The partition's sign-off run ended SIGNOFF FAIL, on hold alone::
+
+   fail hold/func/fast_1p32V_m40C: -0.059734 ns (at least 0),
+   u_capture/first_data[127]$_DFF_PN0_/Q to gen_capture[1].captured[63]$_DFF_PN0_/SCD;
+   1 of 7926 endpoints miss
+   SIGNOFF FAIL channel_group (not signed off): 28 passed; failed: slack
+
+Its cause and fix are cgcts-8 above. The partition's other figures:
+
+=============================== =============== ===============
+Partition                       signoff-all-5   signoff-all-6
+=============================== =============== ===============
+Setup (slow), hold (fast) (ns)  +0.264, +0.010  +0.373, -0.060
+Clock latency (ns)              not read        2.278
+Clock slew (ps)                 not read        112
+Clock network power (mW)        10.230          6.548
+Registers (mW)                  7.121           7.108
+Combinational (mW)              5.264           5.238
+Memories (mW)                   2.302           2.302
+Total power (mW)                24.917          21.196
+Cell area (um2)                 468,487         441,191
+=============================== =============== ===============
+
+The release 1.1 power column is rebuild-1.1's, which gave signoff-all-5's
+24.917 mW. The top's tree stage put the partition pins at 1.381 to
+1.386 ns and the register tree's target at 3.762 ns, from the new
+partition's slow view (2.376 ns of insertion delay). The ECO read a mean of
+3.703 ns for the top's 116 ``clk_core`` port registers on the extraction,
+delayed none of them, and added four clock slew buffers, one of them
+(``clock_slew_3``) on the leg that feeds ``u_group2`` and ``u_group3`` and
+placed at their origin, 1.4 mm from their clock pins. Skew-5's measurement
+on the tree stage read 1.583 ns, with the eight receive flops of
+``u_sequencer`` at the late end (5.25 to 5.56 ns against a mean of 3.98 ns)
+and the rest of the 4,968 flops within 0.36 ns.
