@@ -341,3 +341,85 @@ placed at their origin, 1.4 mm from their clock pins. Skew-5's measurement
 on the tree stage read 1.583 ns, with the eight receive flops of
 ``u_sequencer`` at the late end (5.25 to 5.56 ns against a mean of 3.98 ns)
 and the rest of the 4,968 flops within 0.36 ns.
+
+The top's flow and ECO passed, and the top's sign-off run was still going
+when this record was written (07:00, after 80 minutes). The checks that had
+ended by then:
+
+* lock, design, size, structure, equivalence, bench (16 of 16), coverage,
+  gate-level simulation (24 of 24), crossings (11 of 11, so D2's copy holds),
+  antenna, RTL and grid passed.
+* LVS failed on six opens, all on trunk nets under the double rule, each in
+  two pieces in the GDS: ``clock_trunk_main_2_net``,
+  ``clock_trunk_east_0_net``, ``clock_trunk_registers_0_net`` and the
+  branches to ``u_bank0`` and the seed memory, among them. The router's own
+  check had not yet reported. The cause is not yet known; the rule's wide
+  wires or their vias do not reach the GDS as the database has them.
+* The timing sessions' reports that were written: setup +0.361 ns at the
+  slow corner and hold +0.031 ns at the typical one in the functional mode
+  (release 1.1: +0.073 ns and +0.024 ns at the fast corner). The fast
+  corner had not been reported.
+
+The top synthesized to 25,062 standard cells with 132 clock gates (release
+1.1: 29,798 and 84). After the ECO its clock network holds 1,479
+``sg13g2_buf_8``, 25 ``sg13g2_buf_16``, 11 delay cells and 132 gates, where
+rebuild-1.1's holds 1,406 ``sg13g2_buf_16``, 2 ``sg13g2_buf_8``, 432 delay
+cells and 84 gates.
+
+Release 1.1 against signoff-all-6
+---------------------------------
+
+Each column comes from its complete run, release 1.1's from signoff-all-5
+and, where signoff-all-5 did not record a figure, from rebuild-1.1, the same
+layouts rebuilt (clock report and power checks). signoff-all-6 had not
+finished, so its column holds what had ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner unless named)
+     - Release 1.1
+     - signoff-all-6 (``faf334c``)
+   * - Top ``clk_core`` registers, insertion min, mean, max (clock report)
+     - 3.574, 5.674, 6.190 ns (memories included)
+     - not run
+   * - Top port registers, mean (port budgets' reference)
+     - 5.405 ns (5.159 to 5.870)
+     - 3.703 ns (ECO, on the extraction)
+   * - Partition pins
+     - 3.765 to 3.844 ns
+     - 1.381 to 1.386 ns (tree stage, estimate)
+   * - Top memories
+     - 3.574 to 4.323 ns
+     - 2.185 to 2.375 ns (tree stage, estimate)
+   * - Register skew after the tree stage (skew-5's measurement)
+     - 1.029 ns
+     - 1.583 ns (the receive flops; late leaves came after this run)
+   * - Top tree: buffers, delay cells, gates (after the ECO)
+     - 1,408, 432, 84
+     - 1,504, 11, 132
+   * - Top power by group: clock, registers, combinational, memories (typical)
+     - 18.383, 13.059, 2.610, 0.207 mW
+     - not run
+   * - Partition power by group
+     - 10.230, 7.121, 5.264, 2.302 mW (24.917)
+     - 6.548, 7.108, 5.238, 2.302 mW (21.196)
+   * - Top synthesized cells
+     - 29,798
+     - 25,062
+   * - Partition setup, hold
+     - +0.264, +0.010 ns
+     - +0.373, -0.060 ns (FAIL)
+   * - Top setup, hold
+     - +0.073, +0.024 ns
+     - +0.361 ns (slow), +0.031 ns (typical); fast not reported
+   * - Flat setup, hold
+     - +0.073, +0.018 ns
+     - not run
+   * - Port skew, ``clk_core`` and ``clk_fabric``
+     - 0.452, 0.370 ns
+     - not reported
+   * - Worst port budget margin by group (max)
+     - receive +0.336, top_inputs +0.402, top_outputs +0.445,
+       scan_inputs +0.675, scan_outputs +0.041 ns
+     - not run
