@@ -600,3 +600,36 @@ it has one, is the file named in the last column.
      -
      - u_mem0 fast lead 0.385 ns at the tree stage
      - ``closure_5.rst``
+   * - trunk-5 to trunk-7
+     - working trees on rebuild-1.1's placement
+     - machias_bf
+     - clock tree stage and global route (trunk-5, trunk-6); tree stage (trunk-7)
+     - +0.17 (trunk-5, global route)
+     -
+     - +0.12 (trunk-5, global route)
+     - 0
+     -
+     - late leaves fed from the trunk; farthest flop 0.38 ns from the mean at global route (estimate)
+     - ``closure_5.rst``
+   * - cgcts-8
+     - working tree on rebuild-1.1's placement
+     - channel_group
+     - GDS and views; sign-off timing, clock and power checks alone
+     - +0.491
+     -
+     - +0.032 (fast)
+     -
+     -
+     - clock network 6.571 mW, total 21.213 mW
+     - ``closure_5.rst``
+   * - signoff-all-6
+     - clean clone of ``faf334c``
+     - both
+     - ``make signoff``; the top's sign-off run had not ended when recorded
+     - partition +0.373, top +0.361
+     -
+     - partition -0.060 (fast, FAIL), top +0.031 (typical)
+     - 0
+     - top LVS: 6 opens on trunk nets
+     - partition 441,191 um2 cells, 21.196 mW
+     - ``closure_5.rst``
