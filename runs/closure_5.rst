@@ -355,6 +355,13 @@ ended by then:
   branches to ``u_bank0`` and the seed memory, among them. The router's own
   check had not yet reported. The cause is not yet known; the rule's wide
   wires or their vias do not reach the GDS as the database has them.
+* Power passed. The check's per-instance file gives the top's own cells
+  17.43 mW (release 1.1: 34.26 mW), of which the 1,647 cells that drive
+  clock nets draw 7.58 mW, the flops 6.94 mW, the other cells 2.71 mW and
+  the memories 0.21 mW. That grouping is the project's own reading of the
+  file; the sign-off report's groups had not been written. With four
+  partitions at 6.548 mW the clock networks come to about 33.8 mW, against
+  59.3 mW in release 1.1 and the goal of 40 mW.
 * The timing sessions' reports that were written: setup +0.361 ns at the
   slow corner and hold +0.031 ns at the typical one in the functional mode
   (release 1.1: +0.073 ns and +0.024 ns at the fast corner). The fast
@@ -399,8 +406,9 @@ finished, so its column holds what had ended.
      - 1,408, 432, 84
      - 1,504, 11, 132
    * - Top power by group: clock, registers, combinational, memories (typical)
-     - 18.383, 13.059, 2.610, 0.207 mW
-     - not run
+     - 18.383, 13.059, 2.610, 0.207 mW (34.259)
+     - 7.58, 6.94, 2.71, 0.21 mW (17.43), the project's grouping of the
+       per-instance file
    * - Partition power by group
      - 10.230, 7.121, 5.264, 2.302 mW (24.917)
      - 6.548, 7.108, 5.238, 2.302 mW (21.196)
