@@ -352,9 +352,17 @@ ended by then:
 * LVS failed on six opens, all on trunk nets under the double rule, each in
   two pieces in the GDS: ``clock_trunk_main_2_net``,
   ``clock_trunk_east_0_net``, ``clock_trunk_registers_0_net`` and the
-  branches to ``u_bank0`` and the seed memory, among them. The router's own
-  check had not yet reported. The cause is not yet known; the rule's wide
-  wires or their vias do not reach the GDS as the database has them.
+  branches to ``u_bank0`` and the seed memory, among them.
+* Routing failed on the same nets, so the cause lies in detailed routing
+  under the double rule, not in the GDS: 6 of 36,513 signal nets open (for
+  example ``clock_trunk_u_compound_u_accumulator_u_bank0_u_macro_0/X`` on
+  Metal1 does not reach ``u_bank0``'s ``A_CLK``), 5 minimum-area markers on
+  trunk nets (Metal3 and Metal5), and 6 shorts on Metal4 between
+  ``clock_trunk_west_legs_0_net`` and ``u_group0`` at its clock pin. The
+  router could not bring double-width wires onto the cells' and the
+  partitions' pins. The next step is a rule of double spacing alone, or
+  none, with the upper layers kept.
+* Mutants and the kit's DRC (main rules) passed.
 * Power passed. The check's per-instance file gives the top's own cells
   17.43 mW (release 1.1: 34.26 mW), of which the 1,647 cells that drive
   clock nets draw 7.58 mW, the flops 6.94 mW, the other cells 2.71 mW and
