@@ -41,7 +41,8 @@ Plan review
      - A transmit event while an angle waited for the drain rewrote the
        partition memories without an overrun.
      - serious
-     - An angle is busy until its last partition read. Events meanwhile set
+     - An angle is busy through the cycle in which its last partial sums
+       reach the top. Events meanwhile set
        ``STATUS.overrun``.
      - ``frames``: an event while an angle waits for a stalled drain.
    * - R4
@@ -83,8 +84,10 @@ Plan review
      - minor
      - The low half is staged and the seed is written whole with the high
        half.
-     - ``seed_change``: a seed written during forming, each line matching
-       the old or the new seed set.
+     - ``seed_change``: seed 5 written once with a new value while an angle
+       forms; each line of the frame must match the old-seed or the new-seed
+       frame, and no line may return to the old seed after the first that
+       changed. A write that splits a line is not tested.
    * - R10
      - A capture write could follow the last March read at a memory within
        its guard cycle.

@@ -407,8 +407,9 @@ A run takes 5,147 cycles (testbench ``mbist`` in signoff-all-5), within the
 12,000 that the specification allows. In the same run
 ``scripts/mbist_check.sh`` ran the controller on the RTL, the routed top and
 partition netlists and both together, and all 19 memories passed and
-reported a planted fault with its address. A start while an angle is busy,
-the compound pipeline is not empty or a frame is draining is refused.
+reported a planted fault with its address. A start while a run is going, an
+angle is busy, the compound pipeline is not empty or a frame is draining is
+refused.
 Memory ``4g + m`` is memory ``m`` of partition ``g``, 16 and 17 are the
 compound banks and 18 is the seed memory. The mbist mode is timed at 120 MHz with the BIST enable of every
 SRAM held at 1.

@@ -123,7 +123,8 @@ Registers
 The slave decodes ``ahb_haddr[11:0]``. Only word transfers are supported; a
 transfer of another size or an unaligned address ends with a two-cycle ERROR
 response and has no effect. Addresses not listed read as zero, ignore writes
-and respond OKAY. Each access takes several fabric cycles, with
+and respond OKAY. Bits outside the listed fields read as zero and ignore
+writes. Each access ends within 10 wait states at the rated clocks, with
 ``ahb_hreadyout`` low while it passes to the core domain.
 
 ============ ============== ==== ===============================================
@@ -137,7 +138,8 @@ Address      Name           Type Fields
 0x00C        IRQ_ENABLE     RW   [5:0], one per STATUS bit
 0x010        STATE          RO   [0] angle_busy, [1] mbist_busy,
                                  [2] frame_open, [3] drain_pending
-0x014        ANGLE_CYCLES   RO   [15:0] cycles of the last finished angle
+0x014        ANGLE_CYCLES   RO   [15:0] cycles of the last finished angle,
+                                 saturating at 65,535
 0x018        MBIST_CONTROL  WO   [0] start (write 1), reads as zero
 0x01C        MBIST_RESULT   RO   [18:0] memory failed, [31] run finished
                                  with every memory passing
@@ -157,9 +159,9 @@ then until the beat with ``frame_last`` is transferred, which sets
 ``STATUS.frame_sent``.
 
 ``irq`` is high while any STATUS bit and its IRQ_ENABLE bit are both set.
-It follows STATUS by a few cycles of each clock. A STATUS bit whose event
-occurs in the same cycle as a write of 1 to it stays set. Write-only
-registers read as zero.
+``irq`` follows STATUS and IRQ_ENABLE within two cycles of ``clk_core`` and
+three of ``clk_fabric``. A STATUS bit whose event occurs in the same cycle as
+a write of 1 to it stays set. Write-only registers read as zero.
 
 MBIST_RESULT, MBIST_CYCLES and every MBIST_FAIL_m are cleared when a run
 starts. During a run MBIST_CYCLES counts up and failures are recorded as they
@@ -170,9 +172,11 @@ zero.
 
 A seed is written whole when its high half is written, using the low half
 most recently written to any SEED_LO address. A seed written while an angle
-is forming takes effect from a line that is not defined. An angle's table
-entry is latched when its event is accepted, so firmware must not change it
-while a transmit of that angle can arrive.
+captures or forms takes effect on each channel that uses it from a line that
+is not defined, so the two channels of a line that share the seed can switch
+on different lines. An angle's table entry is latched when its event is
+accepted, so firmware must not change it while a transmit of that angle can
+arrive.
 
 The angle table has one read port, which the sequencer and the host share,
 and the sequencer wins. When a transmit event is accepted in the core cycle in

@@ -56,8 +56,8 @@ design
 4. after an angle that carried ``tx_last``, sends the compound on the frame
    stream.
 
-A new transmit event is accepted as soon as the previous angle has made its
-last partition read, so capture of the next angle overlaps the end of the
+A new transmit event is accepted once the previous angle's last partial sums
+have reached the top, so capture of the next angle overlaps the end of the
 previous angle's compounding and the frame drain.
 
 Capture
@@ -112,8 +112,9 @@ from the top's ports).
 At the top, the four streams must carry each sample period in the same cycles.
 The top compares ``rx0_first`` to ``rx3_first``, each qualified by its
 ``rx*_valid``, in every cycle from ``c`` to ``c + 1537``, the last cycle
-that a sample period can occupy. Any difference sets
-the capture error status, as does ``cap_error`` from any partition.
+that a sample period can occupy. Any difference, and ``cap_error`` from any
+partition, set the capture error status when capture ends (cycle
+``t + 1543``).
 
 Channel memories
 ~~~~~~~~~~~~~~~~
@@ -199,7 +200,8 @@ partial pixel, which cannot overflow. The top adds the four partials into a
 * ``k = 0``: ``y = sat16(P)``
 * ``k > 0``: ``y = sat16((P + 2^(k-1)) >>> k)``
 
-where ``sat16`` clamps to -32768 and 32767.
+where ``sat16`` clamps to -32768 and 32767. An angle uses the scale shift
+that ``CONTROL`` holds in cycle ``t + 1544``, when its forming starts.
 
 Motion compensation
 -------------------
@@ -272,9 +274,10 @@ A frame is open from its first accepted angle until an event with ``tx_last``
 is accepted, which closes it. An accepted angle is first when it carries
 ``tx_first`` or when no frame is open (after reset, after MBIST, or after a
 ``tx_last`` event). A ``tx_first`` event accepted while a frame is open
-discards that frame and sets ``STATUS.frame_discarded``. A frame that was
-closed by ``tx_last`` is never discarded, whether or not its drain has
-finished.
+discards that frame and sets ``STATUS.frame_discarded``. An accepted MBIST
+start closes an open frame without setting ``STATUS.frame_discarded``. A
+frame that was closed by ``tx_last`` is never discarded, whether or not its
+drain has finished.
 
 Drain
 ~~~~~
@@ -302,9 +305,11 @@ Transmit events
 ``tx_first`` and ``tx_last``. One arbiter decides in each cycle whether a
 transmit event or an MBIST start is accepted. A transmit event is accepted
 when the previous angle is no longer busy, MBIST is idle, and the partitions
-have left reset. An angle is busy from its acceptance until the cycle in which
-its last pixel's partial sums reach the top, which follows its last partition
-read. The partitions count as in reset for four cycles after the sequencer
+have left reset. An angle is busy from its acceptance through the cycle in
+which its last pixel's partial sums reach the top, which follows its last
+partition read, so that the next event is accepted if its ``tx_valid`` is at
+the ports in cycle ``t + 17,936`` or later when no line waited for the drain.
+The partitions count as in reset for four cycles after the sequencer
 leaves reset (one launch stage and the partition's input register, plus two),
 so an event is accepted only if ``tx_valid`` is high at the ports at least
 three cycles after the first cycle in which the synchronized core reset is
@@ -341,10 +346,10 @@ MBIST
 -----
 
 Firmware starts MBIST by writing ``MBIST_CONTROL.start``. The start is
-accepted only when no angle is busy, the compound pipeline is empty, and no
-frame is draining or waiting to drain. A start that is refused sets
-``STATUS.mbist_refused`` and does nothing else. A transmit event and a start
-in the same cycle: the event wins and the start is refused.
+accepted only when MBIST is idle, no angle is busy, the compound pipeline is
+empty, and no frame is draining or waiting to drain. A start that is refused
+sets ``STATUS.mbist_refused`` and does nothing else. A transmit event and a
+start in the same cycle: the event wins and the start is refused.
 
 The controller runs March C- with solid backgrounds and every mask bit set,
 on all eighteen 512x64 memories in parallel and on the 64x64 seed memory
@@ -358,11 +363,13 @@ after the partitions' pipelines have emptied. It records for each memory
 whether it failed and the address of its first failing read. The run takes at
 most 12,000 cycles, kept in ``MBIST_CYCLES``. It takes 5,147: 16 cycles
 with the BIST enable low, 2 guard cycles, 5,120 March C- operations, 2 guard
-cycles and 6 drain cycles. The seed memory is tested on addresses 0 to 63 of
-each march element, in the same cycles as the 512-word memories. A core
-reset during MBIST drops the memories' BIST enable at once, without guard
-cycles, since the memory contents are undefined after a core reset anyway. Memory contents are undefined
-afterwards, and no frame is open.
+cycles, 6 drain cycles and the cycle that raises done. The seed memory is
+tested on addresses 0 to 63 of each march element, in the same cycles as the
+512-word memories. After every run the memory contents are undefined and no
+frame is open. A seed written while ``STATE.mbist_busy`` is high may be lost,
+so write the seeds after ``STATUS.mbist_done``. A core reset during MBIST
+drops the memories' BIST enable at once, without guard cycles, since the
+memory contents are undefined after a core reset anyway.
 
 Memory index for results: partition ``g`` memory ``m`` is ``4g + m`` (0 to
 15), compound banks 0 and 1 are 16 and 17, and the seed memory is 18.
@@ -396,9 +403,11 @@ Core reset alone
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
+* Every register keeps its value.
 * The AHB slave returns to idle with ``ahb_hreadyout`` high, and ``irq``
   falls until the core's status is seen again.
-* An access whose request had reached the core completes in the core exactly
+* A write cut by a fabric reset has taken effect as issued or not at all. An
+  access whose request had reached the core completes in the core exactly
   as issued, because the slave holds address, direction and write data in
   flops without reset, changed only when a new request may be raised.
 * If the interrupted access was a SEED_HI write still waiting for the seed

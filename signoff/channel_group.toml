@@ -29,7 +29,7 @@ name = "mbist"
 sdc = ["sdc/channel_group_mbist.sdc"]
 
 # Port budgets of the partition, derived in the implementation guide. The
-# scan ports take 4.0 ns in func and mbist and 10.0 ns in shift, which the
+# scan ports take 4.0 ns in func and mbist and 12.0 ns in shift, which the
 # same entry covers.
 [[timing.port]]
 name = "clk_core"
