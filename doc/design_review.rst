@@ -505,8 +505,12 @@ check (D2) and fast-corner hold (D4) wait for the next synthesis and layout of
 the top. A synthesis of the register file alone gives 5,131 cells against
 9,574 for release 1.1's (specification, Size plan).
 
-The clock changes follow D5 to D7 with two departures. The trunk's nets
-carry the double rule by name, but this OpenROAD sets a routing layer range
+The clock changes follow D5 to D7 with three departures. The trunk's nets
+carry no wide rule: under double width and spacing the detailed router left
+trunk nets open at the cells' Metal1 pins and at the partitions' clock pins,
+so they take the layers' own width, 0.66 ohm and 0.13 fF per um in the
+hook's estimate, whose Elmore wire delay over a 900 um stage is about 35 ps
+(an estimate). This OpenROAD sets a routing layer range
 only for all clock nets together (``set_routing_layers -clock``), which
 global routing applies to the non-leaf clock nets. Metal5 to TopMetal1
 stopped global routing (``GRT-0229``, vertical edge usage 65,439 against

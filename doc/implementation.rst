@@ -160,6 +160,11 @@ this in three steps:
    flops on those nets into the band in front of the macro.
 2. ``flow/common/memory_registers.tcl`` moves each of these flops in front of
    its own pin after global placement. Detailed placement then legalizes them.
+   At the top, where the memories have no bands, the flops keep the height
+   the placer gave them, and before the tree is built
+   ``flow/machias_bf/memory_scan.tcl`` gives each flop more than 100 um from
+   its memory pin its drive-2 variant, so that the pin stays inside the
+   memory's 0.595 ns slew limit at the slow corner.
 3. ``scripts/memory_paths.tcl`` (``make memory-paths``) traces each macro's
    A_DOUT, A_ADDR, A_DIN, A_MEN, A_WEN and A_REN nets and fails on any cell
    between macro and flop, repair buffers included. It also reports the worst
@@ -374,9 +379,10 @@ east along that band to the centre of the four partition pins, and down to
 a spine 40 um above the partition row. From the spine's centre two matched
 arms of two stages each run to the midpoints between the pin pairs, where
 each partition pin has a buffer of its own. Every trunk stage is an
-``sg13g2_buf_16`` at most 900 um from the next. The trunk's nets carry a
-rule of double width and spacing (``clock_trunk``), and global routing puts
-every non-leaf clock net on Metal4 to TopMetal1
+``sg13g2_buf_16`` at most 900 um from the next. The trunk's nets take the
+layers' own width and spacing, since the detailed router can't bring a wider
+wire onto a cell's Metal1 pin or a partition's clock pin, and global routing
+puts every non-leaf clock net on Metal4 to TopMetal1
 (``flow/machias_bf/route_prepare.tcl``). The four partition pins lie on
 equal paths of seven stages.
 
@@ -399,9 +405,9 @@ nearest channel, with delay cells at the branch's head until its flops meet
 the mean, and the tree buffers that fed only such leaves are taken out.
 
 The platform's clock wire is right for the register tree on the lower
-layers but seven times too resistive for the trunk. The hook therefore reads
-the trunk's arrivals with a Metal4 and Metal5 wire under the double rule,
-and adds the register tree's own delay, from its root to each flop, as the
+layers but nearly four times too resistive for the trunk. The hook therefore
+reads the trunk's arrivals with a wire of the platform's Metal4 and Metal5
+figures, and adds the register tree's own delay, from its root to each flop, as the
 platform's wire gives it.
 
 After that the hook reads the SDC again with the tree built, so the port

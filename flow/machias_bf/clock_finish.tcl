@@ -261,25 +261,27 @@ puts [format "Free leaves: %d of %d delayed by %d cells, free flops from %.3f to
 
 # Clock trunk
 # The partition pins, the top memories and the register tree hang on one
-# trunk from the port, with a buffer at most trunk_spacing apart. Its nets
-# carry a double width and spacing rule, and global routing takes them to
-# Metal5 and TopMetal1 as non-leaf clock nets. The trunk runs down from the
+# trunk from the port, with a buffer at most trunk_spacing apart. Global
+# routing takes its nets, like every clock net, to Metal4 to TopMetal1
+# (route_prepare.tcl), at the layers' own width and spacing: the detailed
+# router can't bring a wider wire onto a cell's Metal1 pin or a partition's
+# clock pin. The trunk runs down from the
 # port to a band below the memories' pins, along it to the centre of the
 # partition pins, and down to a spine just above the partition row. There
 # two matched arms of two stages each feed the pins in pairs.
 set ::trunk_spacing 900.0
 set ::trunk_nets {}
 set ::trunk_points {}
-create_ndr -name clock_trunk -spacing {Metal1:Metal5 *2 TopMetal1 *1} -width {Metal1:Metal5 *2 TopMetal1 *1}
 
 # Two estimates of the clock wires
-# The trunk lies on Metal4 and Metal5 under the double rule, where the
-# platform's clock wire is seven times too resistive, and the register tree
+# The trunk lies on Metal4 and Metal5, where the platform's clock wire is
+# nearly four times too resistive (its Metal4 and Metal5 figures are
+# 6.3e-4 and 6.8e-4 kOhm/um, 1.7e-4 and 0.9e-4 pF/um), and the register tree
 # lies on the lower layers, where that wire is right. Trunk arrivals are read
 # with the trunk's wire, and the register tree's own delay, from its root to
 # each flop, with the platform's.
 proc trunk_wires {} {
-  set_wire_rc -clock -resistance 3.4e-4 -capacitance 1.1e-4
+  set_wire_rc -clock -resistance 6.6e-4 -capacitance 1.3e-4
   estimate_parasitics -placement
 }
 
@@ -689,11 +691,7 @@ foreach inst [$block getInsts] {
 }
 puts "Late leaves fed from the trunk: $late_leaves"
 
-# Trunk rule
-foreach net $::trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts "Clock trunk nets under the double rule: [llength $::trunk_nets]"
+puts "Clock trunk nets: [llength $::trunk_nets]"
 tree_wires
 
 

@@ -59,3 +59,45 @@ foreach memory [$block getInsts] {
   }
 }
 puts "Memory input nets with their other loads behind a buffer: $branches"
+
+# Memory input flops far from their pins
+# The placer pulls a flop towards the logic at its D pin, and the hook at
+# global placement moves it only along the memory's pin edge, so a flop can
+# stand a few hundred um from its pin, on a net that takes no repair. The
+# seed memory's address flops stood 210 to 320 um from their pins, and
+# sg13g2_sdfrbpq_1 gave their A_ADDR pins up to 0.586 ns at the slow corner
+# on placement parasitics, against the memory's 0.595 ns limit. Each flop
+# more than memory_flop_reach from its pin takes its drive-2 variant, which
+# gave 0.327 ns on the same placement. The tree stage legalizes after this.
+set memory_flop_reach 100.0
+set stronger 0
+foreach memory [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$memory getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp $memory_inputs [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      set master [[$inst getMaster] getName]
+      if {![$other isOutputSignal] || ![regexp {^(sg13g2_s?df[a-z]*)_1$} $master -> family]} {
+        continue
+      }
+      set box [$other getBBox]
+      set reach [expr {(abs(([$box xMin] + [$box xMax]) - ([$pin_box xMin] + [$pin_box xMax])) +
+        abs(([$box yMin] + [$box yMax]) - ([$pin_box yMin] + [$pin_box yMax]))) / 2.0 / $dbu}]
+      set strong [[ord::get_db] findMaster ${family}_2]
+      if {$reach > $memory_flop_reach && $strong ne "NULL"} {
+        $inst swapMaster $strong
+        puts [format "Memory flop %s at %.0f um from %s/%s: %s" [$inst getName] $reach \
+          [$memory getName] [[$iterm getMTerm] getName] ${family}_2]
+        incr stronger
+      }
+    }
+  }
+}
+puts "Memory input flops given drive 2: $stronger"
