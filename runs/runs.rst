@@ -633,3 +633,14 @@ it has one, is the file named in the last column.
      - top LVS: 6 opens on trunk nets
      - partition 441,191 um2 cells, 21.196 mW
      - ``closure_5.rst``
+   * - signoff-7
+     - ``3c1b17e``
+     - both
+     - every step of ``make signoff``, one at a time in one checkout
+     - partition +0.491, top +0.343, flat +0.360
+     - 0
+     - partition +0.032, top +0.061, flat +0.032 (fast)
+     - 0
+     - 0; SIGNOFF PASS at both levels; port budgets FAIL (receive -1.214 ns)
+     - partition 441,699 um2 cells, 21.213 mW; top 102.9 mW
+     - ``closure_6.rst``
